@@ -1,0 +1,40 @@
+{
+  "top": "hron_mmu",
+  "files": [
+    "rtl/hron_mmu_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/mbist_collar.sv",
+    "rtl/mem_256x64.sv",
+    "rtl/mem_32x46.sv",
+    "rtl/mbist_ctrl.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/cfg_cdc.sv",
+    "rtl/slb_thread.sv",
+    "rtl/hron_mmu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "hclk", "period_ns": 1.25, "target_ns": 1.25}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "hron_mmu_tb",
+    "files": ["model/hron_mmu_model.sv", "tb/hron_mmu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ps/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/hron_mmu_model.sv",
+  "macros": ["fakeram_256x64", "fakeram_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "power", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
