@@ -1,0 +1,63 @@
+// 32x46 single-port SRAM with its BIST collar.
+module mem_32x46 (
+  input  logic        clk,
+
+  // FUNCTIONAL PORT (all from registers)
+  input  logic        ce,
+  input  logic        we,
+  input  logic [4:0]  addr,
+  input  logic [45:0] wdata,
+  output logic [45:0] rdata,              // valid the cycle after a read
+
+  // BIST BUS
+  input  logic        bist_sel,
+  input  logic        bist_ce,            // registered in the collar
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,          // words 0 to 31 only; higher addresses leave the macro idle
+  input  logic [63:0] bist_wdata,         // low 46 bits, one cycle after its bist_ce
+  input  logic        bist_compare,       // one cycle after its bist_ce
+  input  logic [63:0] bist_expect,        // in the cycle the read data arrives
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  logic        ram_ce;
+  logic        ram_we;
+  logic [4:0]  ram_addr;
+  logic [45:0] ram_wdata;
+
+  mbist_collar #(
+    .WIDTH     (46),
+    .ADDR_BITS (5)
+  ) u_collar (
+    .clk          (clk),
+    .ce           (ce),
+    .we           (we),
+    .addr         (addr),
+    .wdata        (wdata),
+    .ram_ce       (ram_ce),
+    .ram_we       (ram_we),
+    .ram_addr     (ram_addr),
+    .ram_wdata    (ram_wdata),
+    .ram_rdata    (rdata),
+    .bist_sel     (bist_sel),
+    .bist_ce      (bist_ce),
+    .bist_we      (bist_we),
+    .bist_addr    (bist_addr),
+    .bist_wdata   (bist_wdata),
+    .bist_compare (bist_compare),
+    .bist_expect  (bist_expect),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail)
+  );
+
+  fakeram_32x46 u_ram (
+    .clk     (clk),
+    .ce_in   (ram_ce),
+    .we_in   (ram_we),
+    .addr_in (ram_addr),
+    .wd_in   (ram_wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
