@@ -1,0 +1,81 @@
+source flow/setup.tcl
+
+read_db $build/place.odb
+read_flow_sdc
+set_flow_rc
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_dont_use {*DFF* *SDF* *ICG* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# MACRO CLOCK PINS
+# The SRAMs' clock pins leave the net before the tree is built, or the builder gives them a
+# tree of their own that arrives well before the flops; they join the register tree afterwards.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend macro_clocks [list $inst [$pin getNet]]
+  $pin disconnect
+}
+
+# CLOCK TREE
+# LVT buffers; the skew bound keeps the port registers near the mean arrival.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -max_skew 20
+
+# Leaf nets below a clock net, followed through buffers only.
+proc clock_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend leaves {*}[clock_leaves $output] }
+    } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {$registers} { lappend leaves $net }
+  return $leaves
+}
+
+# Each SRAM joins the net that feeds the leaf buffer nearest its clock pin, one buffer above the
+# flops: its read data leave early for the logic behind them, and its inputs, which come straight
+# from registers, gain hold margin.
+foreach entry $macro_clocks {
+  lassign $entry inst net
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf [clock_leaves $net] {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set parent [[[$iterm getInst] findITerm A] getNet]
+      lassign [$iterm getAvgXY] found dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} { set best $parent; set best_distance $distance }
+    }
+  }
+  if {$best eq ""} { error "cts: no register leaf under [$net getName] for [$inst getName]" }
+  [$inst findITerm clk] connect $best
+}
+
+# TIMING BEHIND THE TREE
+# The constraints are read again, so that port budgets count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+report_clock_skew > $build/reports/cts_skew.rpt
+report_stage cts
+write_db $build/cts.odb
+write_def $build/cts.def

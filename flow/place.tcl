@@ -1,0 +1,78 @@
+source flow/setup.tcl
+source flow/scan.tcl
+
+read_db $build/floorplan.odb
+read_flow_sdc
+set_flow_rc
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_dont_use {*DFF* *SDF* *ICG* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# DENSITY BY BAND
+# Bands between the core's west edge, the first and last large macro, and the east edge.
+proc report_bands {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set west [$core xMax]
+  set east [$core xMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      set box [$inst getBBox]
+      set west [expr {min($west, [$box xMin])}]
+      set east [expr {max($east, [$box xMax])}]
+    }
+  }
+  set bands [list thread [$core xMin] $west macros $west $east east_strip $east [$core xMax]]
+  set out [open $file w]
+  foreach {band low high} $bands {
+    set rows 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set width [expr {min($high, [$box xMax]) - max($low, [$box xMin])}]
+      if {$width > 0} { set rows [expr {$rows + double($width) * [$box dy]}] }
+    }
+    set cells 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set box [$inst getBBox]
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$middle >= $low && $middle < $high} {
+        set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+        incr count
+      }
+    }
+    set line [format "%-10s x %7.2f to %7.2f um  cells %6d  density %5.1f%%" $band \
+      [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] $count [expr {100.0 * $cells / max($rows, 1.0)}]]
+    puts $line
+    puts $out $line
+  }
+  close $out
+}
+# GLOBAL PLACEMENT
+# A uniform target of 70% keeps the thread band, which holds most of the cells, at or under it.
+global_placement -timing_driven -density 0.70
+report_bands $build/reports/place_bands_global.txt
+
+# SCAN STITCH
+# Sixteen chains by location; a synchronizer's first stage is the flop named "first".
+set chains [scan_stitch 16 {[.]first[$]}]
+foreach chain $chains {
+  lassign $chain index flops hclk_flops
+  puts "scan chain $index: $flops flops, $hclk_flops of them on hclk"
+}
+
+# REPAIR
+# scan_en and test_mode are held by case analysis, so their nets are buffered by request.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+detailed_placement
+check_placement
+
+report_bands $build/reports/place_bands_legal.txt
+
+report_stage place
+write_db $build/place.odb
+write_def $build/place.def

@@ -1,0 +1,31 @@
+source flow/setup.tcl
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_dont_use {*DFF* *SDF* *ICG* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# GLOBAL ROUTE
+# Signals and clocks on M2 to M7; M8 and M9 carry only the supply mesh.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/reports/route_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+report_stage global_route
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $build/reports/route_drc.rpt
+check_wiring
+
+estimate_parasitics -global_routing
+report_stage route
+write_db $build/route.odb
+write_def $build/route.def

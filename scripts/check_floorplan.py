@@ -1,0 +1,271 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+UTILIZATION = 0.66
+ASPECT = 1.6
+CHAINS = 16
+EDGES = {"left": ("req_", "rsp_", "mgmt_"), "right": ("l2_", "rc_", "snp_")}
+SOUTH = ("ahb_", "clk", "rst_n", "hclk", "hresetn", "test_mode", "scan_en", "scan_in", "scan_out")
+ORIENTATIONS = {"N", "FN"}  # R0 and MY
+TOP_SIGNAL_LAYER = 7
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "class": ""}
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "CLASS":
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return masters
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"units": 1000.0, "rows": [], "components": {}, "pins": {}, "nets": {}}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if units:
+        design["units"] = float(units.group(1))
+    scale = design["units"]
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = row.groups()
+        width = int(count_x) * int(step_x) if int(count_x) > 1 else 54
+        design["rows"].append((int(x) / scale, int(y) / scale, (int(x) + width) / scale, (int(y) + 270) / scale))
+    block = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for entry in block.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            design["components"][name] = (master, int(x) / scale, int(y) / scale, orient)
+        elif re.search(r"-\s+\S+\s+\S+", entry):
+            name, master = re.search(r"-\s+(\S+)\s+(\S+)", entry).groups()
+            design["components"][name] = (master, None, None, None)
+    block = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for entry in block.split(";\n"):
+        match = re.search(r"-\s+(\S+)\s+\+ NET", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        if match and place:
+            design["pins"][match.group(1)] = (int(place.group(1)) / scale, int(place.group(2)) / scale,
+                                              layer.group(1) if layer else "")
+    block = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if block:
+        for entry in block.group(1).split(";\n"):
+            match = re.search(r"-\s+(\S+)", entry)
+            if not match:
+                continue
+            connections = re.findall(r"\( (\S+) (\S+) \)", entry.split("+", 1)[0])
+            layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", entry))
+            design["nets"][match.group(1)] = {"pins": connections, "layers": layers}
+    return design
+
+
+def inside(box, x, y):
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+
+
+def check(design, masters, flow_text, failures):
+    die = design["die"]
+    rows = design["rows"]
+    if not rows:
+        failures.append("no placement rows")
+        return
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+
+    # OUTLINE AND UTILIZATION
+    if abs(core_width / core_height - ASPECT) > 0.03 * ASPECT:
+        failures.append("core is %.1f x %.1f um, not %.1f:1" % (core_width, core_height, ASPECT))
+    setting = re.search(r"set utilization ([\d.]+)", flow_text)
+    if not setting or abs(float(setting.group(1)) - UTILIZATION) > 1e-6:
+        failures.append("the floorplan does not size the core for %.0f%% utilization" % (100 * UTILIZATION))
+    macros = []
+    area = 0.0
+    for name, (master, x, y, orient) in design["components"].items():
+        if master not in masters:
+            failures.append("%s: master %s is in no LEF" % (name, master))
+            continue
+        if x is None:
+            failures.append("%s is not placed" % name)
+            continue
+        cls = masters[master]["class"]
+        width, height = masters[master]["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        if cls.startswith("CORE SPACER") or master.startswith(("FILLER", "DECAP")):
+            continue
+        area += width * height
+        if cls.startswith("BLOCK"):
+            macros.append((name, master, (x, y, x + width, y + height), orient))
+    utilization = area / (core_width * core_height)
+    print("utilization %.1f%% of a %.2f x %.2f um core, %d macros" % (100 * utilization, core_width, core_height, len(macros)))
+    if not UTILIZATION - 0.01 <= utilization <= 0.80:
+        failures.append("utilization %.1f%% lies outside 65 to 80%%" % (100 * utilization))
+
+    # MACROS: ORIENTATION, CORE, OVERLAP, KEEP-OUT
+    halo = re.search(r"-halo_width_x ([\d.]+)\s+-halo_width_y ([\d.]+)", flow_text)
+    if not halo:
+        failures.append("the flow sets no macro halo on the rows")
+        halo_x = halo_y = 0.0
+    else:
+        halo_x, halo_y = float(halo.group(1)), float(halo.group(2))
+    for name, master, box, orient in macros:
+        if orient not in ORIENTATIONS:
+            failures.append("%s stands %s, not upright (R0) or mirrored (MY)" % (name, orient))
+        if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 0.05 or box[3] > core[3] + 0.05:
+            failures.append("%s lies outside the core" % name)
+    for i, (name, _, box, _) in enumerate(macros):
+        for other, _, second, _ in macros[i + 1:]:
+            if box[0] < second[2] and second[0] < box[2] and box[1] < second[3] and second[1] < box[3]:
+                failures.append("%s overlaps %s" % (name, other))
+    intruders = 0
+    for name, (master, x, y, orient) in design["components"].items():
+        if x is None or master not in masters or masters[master]["class"].startswith("BLOCK"):
+            continue
+        width, height = masters[master]["size"]
+        for macro, _, box, _ in macros:
+            if (x < box[2] + halo_x - 1e-3 and x + width > box[0] - halo_x + 1e-3 and
+                    y < box[3] + halo_y - 1e-3 and y + height > box[1] - halo_y + 1e-3):
+                intruders += 1
+                if intruders <= 5:
+                    failures.append("%s lies in the keep-out of %s" % (name, macro))
+                break
+    if intruders > 5:
+        failures.append("%d cells in all lie in macro keep-outs" % intruders)
+
+    # PINS BY EDGE
+    for pin, (x, y, layer) in design["pins"].items():
+        base = pin.split("[")[0]
+        if base in ("VDD", "VSS"):
+            continue
+        if abs(x - die[0]) < 1.0:
+            edge = "left"
+        elif abs(x - die[2]) < 1.0:
+            edge = "right"
+        elif abs(y - die[1]) < 1.0:
+            edge = "bottom"
+        else:
+            edge = "top"
+        if base.startswith(EDGES["left"]):
+            wanted = "left"
+        elif base.startswith(EDGES["right"]):
+            wanted = "right"
+        elif base.startswith(SOUTH):
+            wanted = "bottom"
+        else:
+            failures.append("pin %s has no edge in the plan" % pin)
+            continue
+        if edge != wanted:
+            failures.append("pin %s is on the %s edge, not the %s" % (pin, edge, wanted))
+
+    # SCAN CHAINS
+    nets = design["nets"]
+    by_pin = {}
+    for net, body in nets.items():
+        for inst, pin in body["pins"]:
+            by_pin[(inst, pin)] = net
+    flops = {name for name, (master, *_rest) in design["components"].items() if master.startswith("SDFH")}
+
+    # Repair may put buffers or inverters between a flop and the next scan input: look through them.
+    def reach(net):
+        found = []
+        port = False
+        queue = [net]
+        visited = set()
+        while queue:
+            current = queue.pop()
+            if current in visited or current not in nets:
+                continue
+            visited.add(current)
+            for inst, pin in nets[current]["pins"]:
+                if inst == "PIN":
+                    port = port or pin.startswith("scan_out")
+                    continue
+                master = design["components"][inst][0]
+                if pin == "SI" and inst in flops:
+                    found.append(inst)
+                elif pin == "D" and master.startswith("DLL"):
+                    found.append(inst)
+                elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                    queue.append(by_pin.get((inst, "Y")))
+        return found, visited
+
+    seen = set()
+    lengths = []
+    for index in range(CHAINS):
+        net = by_pin.get(("PIN", "scan_in[%d]" % index))
+        count = 0
+        ended = False
+        while net is not None and count <= len(flops):
+            following, visited = reach(net)
+            if any(("PIN", "scan_out[%d]" % index) in nets[item]["pins"] for item in visited if item in nets):
+                ended = not following
+                break
+            if len(following) != 1:
+                break
+            inst = following[0]
+            if inst in flops:
+                if inst in seen:
+                    break
+                seen.add(inst)
+                count += 1
+                net = by_pin.get((inst, "QN"))
+            else:
+                net = by_pin.get((inst, "Q"))
+        if not ended:
+            failures.append("scan chain %d does not run from scan_in[%d] to scan_out[%d]" % (index, index, index))
+        lengths.append(count)
+    print("scan chains: " + " ".join(str(length) for length in lengths))
+    if lengths and max(lengths) - min(lengths) > 1:
+        failures.append("scan chains hold %d to %d flops, more than one apart" % (min(lengths), max(lengths)))
+    if len(seen) != len(flops):
+        failures.append("%d of %d scan flops are on no chain" % (len(flops) - len(seen), len(flops)))
+
+    # ROUTING LAYERS
+    tops = re.findall(r"(?:-signal|-clock) M\d+-M(\d+)|-top_routing_layer M(\d+)", flow_text)
+    if not tops:
+        failures.append("the flow sets no top routing layer")
+    for pair in tops:
+        layer = int(pair[0] or pair[1])
+        if layer > TOP_SIGNAL_LAYER:
+            failures.append("the flow routes signals up to M%d" % layer)
+    for net, body in nets.items():
+        high = [layer for layer in body["layers"] if int(layer[1:]) > TOP_SIGNAL_LAYER]
+        if high:
+            failures.append("net %s is routed on %s" % (net, " ".join(sorted(high))))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lefs", required=True)
+    parser.add_argument("--flow", required=True, help="folder of the flow's stage scripts")
+    args = parser.parse_args()
+    flow_text = ""
+    for stage in ("floorplan", "place", "cts", "route"):
+        flow_text += open("%s/%s.tcl" % (args.flow, stage)).read()
+    failures = []
+    check(read_def(args.def_file), read_lefs(args.lefs.split()), flow_text, failures)
+    for failure in failures:
+        print("FAIL " + failure)
+    print("check_floorplan: %s" % ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
