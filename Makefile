@@ -1,0 +1,40 @@
+# Hron-MMU build. Every result lands under build/, which may be a link.
+
+SHELL := /bin/bash
+BUILD := build
+TOP := hron_mmu
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: all model bench bench-poppy xcheck lint early signoff signoff-only ci views clean help
+
+all: flow
+
+-include tools/tools.mk
+-include flow/flow.mk
+
+# PROTOCOL MODELS (outside CI)
+model:
+	bash model/murphi/run.sh
+
+# SIMULATION
+bench:
+	bash tests/run_bench.sh verilator
+
+bench-poppy:
+	bash tests/run_bench.sh poppy
+
+xcheck:
+	bash tests/xcheck.sh
+
+# SIGN-OFF
+early: $(BUILD)/$(TOP)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)/placed.def --out $(BUILD)/signoff/early
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+clean:
+	rm -rf $(BUILD)/*
