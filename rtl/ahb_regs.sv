@@ -55,20 +55,52 @@ module ahb_regs
     write_address <= haddr[11:2];
   end
 
+  // ACCESS HELD OVER THE END OF RESET
+  // The synchronized reset ends two or three edges after the pin rises. An access in that window is
+  // held with wait states and served at the first edge out of reset, so no transfer is taken while
+  // the registers are still in reset. A shift chain, not a loop, holds it, so it is known from X.
+  logic        held_access;
+  logic [3:1]  held_stage;
+  logic        held_write;
+  logic [11:2] held_address;
+  logic        serve_held;
+
+  always_ff @(posedge hclk) begin
+    held_stage[1] <= access & size_ok & !hresetn;
+    held_stage[2] <= held_stage[1] & !hresetn;
+    held_stage[3] <= held_stage[2] & !hresetn;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (access && !hresetn) begin
+      held_write <= hwrite;
+      held_address <= haddr[11:2];
+    end
+  end
+
+  assign held_access = |held_stage;
+  assign serve_held = held_access & hresetn;
+
   // RESPONSE
   // An access of another size gets the two-cycle ERROR response and nothing else.
+  logic error_second;
+
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
-    end
-    else if (access && !size_ok) begin
+    error_second <= access & !size_ok;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (access && !size_ok) begin
       hreadyout <= 1'b0;
       hresp <= 1'b1;
     end
-    else if (!hreadyout) begin
+    else if (error_second) begin
       hreadyout <= 1'b1;
       hresp <= 1'b1;
+    end
+    else if (!hresetn && (access || held_access)) begin
+      hreadyout <= 1'b0;
+      hresp <= 1'b0;
     end
     else begin
       hreadyout <= 1'b1;
@@ -84,11 +116,17 @@ module ahb_regs
   logic write_bist_control;
   logic write_config;
 
-  assign write_base_low = write_phase && write_address == REG_TABLE_BASE_LO[11:2];
-  assign write_base_high = write_phase && write_address == REG_TABLE_BASE_HI[11:2];
-  assign write_size = write_phase && write_address == REG_TABLE_SIZE[11:2];
-  assign write_partition = write_phase && write_address == REG_PARTITION[11:2];
-  assign write_bist_control = write_phase && write_address == REG_BIST_CONTROL[11:2];
+  logic        write_now;
+  logic [11:2] write_target;
+
+  assign write_now = write_phase | (serve_held & held_write);
+  assign write_target = serve_held ? held_address : write_address;
+
+  assign write_base_low = write_now && write_target == REG_TABLE_BASE_LO[11:2];
+  assign write_base_high = write_now && write_target == REG_TABLE_BASE_HI[11:2];
+  assign write_size = write_now && write_target == REG_TABLE_SIZE[11:2];
+  assign write_partition = write_now && write_target == REG_PARTITION[11:2];
+  assign write_bist_control = write_now && write_target == REG_BIST_CONTROL[11:2];
   assign write_config = write_base_low | write_base_high | write_size | write_partition;
 
   // REGISTERS
@@ -143,12 +181,15 @@ module ahb_regs
   // Pending reads as set from the write's data phase on, before the crossing has seen it.
   logic [31:0] read_value;
   logic        pending_view;
+  logic [11:2] read_address;
+
+  assign read_address = serve_held ? held_address : haddr[11:2];
 
   assign pending_view = config_pending | config_write | write_config;
 
   always_comb begin
     read_value = 32'd0;
-    case (haddr[11:2])
+    case (read_address)
       REG_ID[11:2]: read_value = ID_VALUE;
       REG_TABLE_BASE_LO[11:2]: read_value = {table_base_next[31:18], 18'd0};
       REG_TABLE_BASE_HI[11:2]: read_value = {8'd0, table_base_next[55:32]};
@@ -166,6 +207,9 @@ module ahb_regs
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       hrdata <= 32'd0;
+    end
+    else if (serve_held && !held_write) begin
+      hrdata <= read_value;
     end
     else if (access && size_ok && !hwrite) begin
       hrdata <= read_value;

@@ -288,10 +288,10 @@ module cfg_cdc
   end
 
   // ASSERTIONS
-  config_held_stable: assert property (@(posedge hclk) disable iff (!hresetn)
+  config_held_stable: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1)
     config_request_h && $past(config_request_h) |-> $stable({held_table_base, held_table_size, held_partition}));
 
-  bist_held_stable: assert property (@(posedge hclk) disable iff (!hresetn)
+  bist_held_stable: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1)
     bist_request_h && $past(bist_request_h) |-> $stable(held_bist_check));
 
 endmodule

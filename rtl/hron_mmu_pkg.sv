@@ -60,4 +60,58 @@ package hron_mmu_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h484D_0100;
 
+  // PAGE TABLE
+  localparam int PTEG_INDEX_BITS = 28;     // 11 + n with n at most 17
+  localparam int PTEG_ADDR_BITS = 49;      // RA[55:7]
+
+  // TLB DATA WORD
+  localparam int DATA_WIMG = 44;           // [47:44]
+  localparam int DATA_PP = 48;             // [49:48]
+  localparam int DATA_N = 50;
+  localparam int DATA_H = 51;
+  localparam int DATA_SLOT = 52;           // [54:52]
+
+  // RELOAD RESULT
+  localparam logic [1:0] RESULT_PTE = 2'd0;
+  localparam logic [1:0] RESULT_PAGE_FAULT = 2'd1;
+  localparam logic [1:0] RESULT_MACHINE_CHECK = 2'd2;
+
+  // BIST BUS
+  typedef struct packed {
+    logic        sel;
+    logic        ce;
+    logic        we;
+    logic [7:0]  addr;
+    logic [63:0] wdata;
+    logic        compare;
+    logic [63:0] expected;
+    logic        clear;
+  } bist_bus_t;
+
+  // HASHES
+  function automatic logic [7:0] tlb_set_of(input logic [61:0] vpn);
+    return vpn[7:0] ^ vpn[15:8] ^ vpn[23:16] ^ vpn[31:24] ^ vpn[39:32] ^ vpn[47:40] ^ vpn[55:48] ^ {2'b00, vpn[61:56]};
+  endfunction
+
+  function automatic logic [38:0] primary_hash(input logic [61:0] vpn);
+    return vpn[54:16] ^ {23'd0, vpn[15:0]};
+  endfunction
+
+  function automatic logic [PTEG_INDEX_BITS-1:0] index_mask(input logic [4:0] size);
+    return PTEG_INDEX_BITS'((29'd1 << (5'd11 + size)) - 29'd1);
+  endfunction
+
+  // Bits of the table base RA[55:18] that lie inside the table.
+  function automatic logic [37:0] base_low_mask(input logic [4:0] size);
+    return 38'((39'd1 << size) - 39'd1);
+  endfunction
+
+  function automatic logic [PTEG_ADDR_BITS-1:0] pteg_address(input logic [55:18] base, input logic [4:0] size, input logic [PTEG_INDEX_BITS-1:0] index);
+    return {base & ~base_low_mask(size), 11'd0} | {21'd0, index};
+  endfunction
+
+  function automatic logic [15:0] group_tag_of(input logic [PTEG_INDEX_BITS-1:0] index);
+    return {index[15:11] ^ index[20:16] ^ index[25:21] ^ {3'b000, index[27:26]}, index[10:0]};
+  endfunction
+
 endpackage

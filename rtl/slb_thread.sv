@@ -226,6 +226,6 @@ module slb_thread
   assign flags = flags_rdata[3:0] & {4{hit_delayed}};
 
   // ASSERTIONS
-  slot_exclusive: assert property (@(posedge clk) disable iff (!rst_n) !(lookup_valid && mgmt_valid));
+  slot_exclusive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lookup_valid && mgmt_valid));
 
 endmodule
