@@ -207,9 +207,11 @@ Standard AHB-Lite slave signals on ``hclk``: ``ahb_hsel``, ``ahb_haddr[11:0]``,
 ``ahb_hready`` in, and ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
 out. Every access with ``hsize`` of 32 bits completes with no wait state and
 an OKAY response. An access of any other size gets the two-cycle ERROR
-response and has no effect. Reads of unmapped addresses return zero; writes to
-them and to read-only registers are ignored. During ``hresetn`` the slave
-drives ``hreadyout`` high and ``hresp`` OKAY and ignores the bus.
+response and has no effect. Reads of unmapped addresses return zero, and
+writes to them and to read-only registers are ignored. While ``hresetn`` is
+low the bus must be idle, as AHB-Lite requires, and the slave drives
+``hreadyout`` high and ``hresp`` OKAY. Wait states occur only right after
+``hresetn``, see Resets.
 
 Test (south)
 ~~~~~~~~~~~~
@@ -344,7 +346,12 @@ PP          key 0          key 1
 
 A fetch from a segment or page with N set gives a no-execute fault. Otherwise
 an access that the table forbids gives a protection fault. A load or fetch
-needs read permission and a store needs write permission.
+needs read permission and a store needs write permission. A request with both
+store and fetch set is checked for both.
+
+Faults are decided in this order: segment, page, machine check, no-execute,
+protection. A request that finds no PTE therefore gets a page fault whatever
+its segment's N bit.
 
 Reference and change bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,9 +375,10 @@ A request is accepted when ``req_valid`` and ``req_ready`` are high at a
 rising edge. That edge is edge 0. A request that hits in the TLB, or that
 takes a segment fault or is in real mode, is answered with ``rsp_valid``
 rising at edge 7 when no other work contends (a fill, a replay or a
-management operation in the same pipeline slot). The figure
-``hit_latency_cycles`` counts from edge 0 to the edge at which ``rsp_valid``
-rises.
+management operation in the same pipeline slot). The response register is
+loaded at edge 7, so the core first samples ``rsp_valid`` high at edge 8. The
+figure ``hit_latency_cycles`` counts from edge 0 to the edge that loads the
+response register, so a hit gives 7.
 
 The unit accepts one request per cycle while hits continue. ``req_ready`` is
 low in a cycle in which a fill, a replay or a management operation takes the
@@ -438,7 +446,14 @@ A snoop that finds no entry for its PTEG in the snoop filter returns its
 credit within 8 cycles, so the unit takes one snoop per cycle with the 8
 credits while no snoop needs a walk and no R/C store to its PTEG is open.
 The filter may report an entry that is no longer there. The walk that follows
-costs cycles but changes nothing that can be seen at the ports.
+costs cycles but changes nothing that can be seen at the ports. A snoop may
+also remove an entry of another PTEG whose group tag is the same (the tag
+holds the 11 PTEG index bits of the filter vector and a 5-bit fold of the
+bits above). Such an entry is loaded again by its next request, so only the
+latency is seen.
+
+Two requests in flight together can each send an R/C store for one PTE.
+Both are correct, because each store only sets its bytes.
 
 Memory test
 -----------
@@ -458,8 +473,9 @@ Snoops during the test are credited with no effect, because the TLB is empty
 afterwards. SLB and TLB contents are lost: after the test every request takes
 a segment fault until software writes the SLB again. When the march ends,
 BIST_STATUS.done is set and BIST_STATUS.fail is set if any macro failed, with
-the macro's bit in BIST_FAIL_LARGE or BIST_FAIL_SMALL. The test takes under
-20,000 ``clk`` cycles. The ``check`` bit makes every macro fail, which shows
+the macro's bit in BIST_FAIL_LARGE or BIST_FAIL_SMALL. A new start clears
+done, fail and both fail registers by the time busy reads as set. The test
+takes under 20,000 ``clk`` cycles. The ``check`` bit makes every macro fail, which shows
 that the fail flags work.
 
 BIST_FAIL_LARGE bit order: 0 to 3 TLB tag macros of ways 0 to 3, 4 to 7 TLB
@@ -473,9 +489,11 @@ Resets
 ``rst_n`` alone clears the ``clk`` side: SLB and TLB valid bits, reloads,
 queues, R/C stores and snoop state. Requests not yet answered get no response.
 The east partners share ``rst_n``, so during it the snoop sender's credit
-count goes to zero and L2 drops outstanding reads and acknowledgements. While
-``rst_n`` is low, ``req_ready``, ``mgmt_ready``, ``rsp_valid``,
-``l2_req_valid``, ``rc_valid`` and ``snp_credit`` are low. After it ends, the
+count goes to zero and L2 drops outstanding reads and acknowledgements. From
+the third ``clk`` edge after ``rst_n`` falls until it ends, ``req_ready``,
+``mgmt_ready``, ``rsp_valid``, ``l2_req_valid``, ``rc_valid`` and
+``snp_credit`` are low. The first two edges are taken by the reset
+synchronizer, and transfers in them count as cut by the reset. After it ends, the
 unit asks the ``hclk`` side for a copy of the registers (which keep their
 values), and clears the snoop filter. Once both are done (about 260 cycles),
 it raises ``req_ready`` and ``mgmt_ready`` and returns its 8 credits, one
@@ -487,8 +505,13 @@ a copy. A copy that it cuts is either completed with the values written before
 it, or discarded whole; the ``clk`` side never takes the reset values from
 it, and keeps its current copy until the next write. A BIST start in flight is
 likewise completed or discarded. Traffic on the ``clk`` side continues
-undisturbed. An access in the first ``hclk`` cycle after ``hresetn`` ends is
-served normally.
+undisturbed.
+
+The slave's registers leave reset two or three ``hclk`` edges after
+``hresetn`` rises, because of the reset synchronizer. An access whose address
+phase falls in those cycles is held with wait states (``hreadyout`` low) and
+served normally at the first edge out of reset, so no transfer is taken while
+the registers are still in reset. Later accesses have no wait state.
 
 When both resets end, the copy asked for by the ``clk`` side takes place once
 the ``hclk`` side is out of reset.

@@ -1,0 +1,197 @@
+Hron-MMU design review
+======================
+
+The plan was reviewed before design work against the requirements, by
+reviewers who had no part in it, and a second time later from the plan and the
+requirements alone. Each finding below was worked through a concrete case, and
+the plan or the specification was changed as given. The last column names the
+testbench run and directed test, or the layout run, that covers the finding.
+Bench runs are named by their plusargs, and directed tests by their task in
+``tb/hron_mmu_directed.svh``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A hit with R or C clear queues an R/C store while ``rc_ready`` is low. A
+       foreign write to that PTE is snooped, the entry is removed and the credit
+       returns. The OS rewrites the PTE, and the queued store then writes the old
+       RPN, PP and R/C over it.
+     - high
+     - R/C stores write only the byte of R or of C, so they cannot overwrite
+       other fields, and they are never cancelled. The credit waits until every
+       R/C store to the PTEG queued or sent before it is acknowledged. The
+       cycle-6 recheck turns a lookup whose entry was removed after cycle 5 into
+       a miss.
+     - ``+test=snoop``, ``dr1_store_held``; ``+test=cases``, ``mc1``, ``mc2``,
+       ``mc3``; message model
+   * - DR-2
+     - A snoop of a PTEG arrives one cycle after its engine handed the fill to
+       the pipeline. The engine is no longer compared, no walk happens, the
+       credit returns and the stale entry turns valid.
+     - high
+     - Engines stay comparable from the L2 read until the fill's valid bit is
+       set and the last replay has answered. A stale mark suppresses the valid
+       bit and forces a refetch.
+     - ``+test=snoop``, ``dr2_offset`` at offsets -4 to +10 from the last beat
+   * - DR-3
+     - The filter and group-tag macros have no write mask. Two fills into one
+       set or one filter vector in consecutive slots: the second reads the word
+       before the first writes it and loses the first update.
+     - high
+     - Read, merge and write on both macros, forwarding of the merged word to a
+       later update, probes and walks of an open word wait, misses to one page
+       merge onto one engine.
+     - ``+test=snoop``, ``dr3_pair``; pipeline model (forward variant)
+   * - DR-4
+     - Four engines are busy and a fifth miss reaches cycle 6 with six lookups
+       behind it, so the request is dropped, or a fault loops through replays.
+     - high
+     - 8-entry miss queue, acceptance only with a free entry for every lookup
+       in flight, fill and replay slots ahead of requests, replays answer from
+       the engine's result.
+     - ``+test=reload``, DR-4 section of ``test_reload``
+   * - DR-5
+     - The 256-cycle filter sweep after ``rst_n`` or TLB invalidate all clears a
+       word after a fill set a bit in it, so a valid entry has no filter bit.
+     - high
+     - No fill slot during the sweep, engines in flight at invalidate all are
+       marked stale, probes wait.
+     - ``+test=reset_clk``, DR-5 section; ``+test=reload``,
+       ``invalidate_all_with_landing_reloads``; pipeline model (sweep variant)
+   * - DR-6
+     - BIST started during traffic overwrites every macro while the valid flops
+       stay set, so a later lookup returns RA 0.
+     - high
+     - BIST start drains the unit, clears every valid bit and credits snoops
+       with no probe; its end runs the sweep. The specification states that
+       SLB and TLB contents are lost.
+     - ``+test=bist``, ``test_bist`` (BIST in mid-workload)
+   * - DR-7
+     - ``rst_n`` alone with snoops queued returns 8 credits anew and overflows
+       the sender; late L2 beats land on reused engines. ``hresetn`` alone flips
+       a toggle handshake and copies defaults to the ``clk`` side.
+     - high
+     - The east partners share ``rst_n`` (integration notes). Four-phase
+       handshake started only by a write or the ``clk`` side's request, data
+       from a holding register without reset.
+     - ``+test=reset_clk``; ``+test=reset_hclk``
+   * - DR-8
+     - The table base moves from A to B with entries of A valid. A snoop of
+       table A falls outside the new range and the entry survives a switch back.
+     - high
+     - A change of table base or size invalidates the TLB, sweeps the filter
+       and marks every engine stale.
+     - ``+test=snoop``, ``dr8_table_switch``
+   * - DR-9
+     - The planned macro columns leave 79 um of width for thread tiles holding
+       most of the cells: 72% at the start and 80 to 90% after scan growth.
+     - high
+     - Four filter macros as a row above the TLB, the other five as two
+       back-to-back columns, thread band about 100 um wide, at most 70% dense.
+     - Run 002: thread band 108 um wide, 61.9% after legalizing
+   * - DR-10
+     - 87 mW of macros on 38,000 um2 with one source point per bump gives 5 to
+       7% of static drop, and without M7 straps the mesh reaches M6 only through
+       sparse stacks.
+     - medium
+     - M7 straps join M6 and M8, sources along the M9 straps under each bump,
+       pitch set from an early IR run aiming at 2.5%.
+     - Sign-off ``ir`` on the routed database
+   * - DR-11
+     - The plan counted 82,000 as synthesized cells, but the requirements count
+       placed cells, which the tree and hold buffers raise by about 16,000.
+     - medium
+     - Placed count projected at the first synthesis and measured at the first
+       placement, ``THREADS`` chosen to come nearest 82,000 placed cells.
+     - Runs 001 to 005 in the run table
+   * - DR-12
+     - The kit's macro models OR each write into the word, so March C- fails its
+       first read and every overwrite leaves old ones.
+     - high
+     - Own models in ``sim/`` that replace the word and give unknown read data
+       after a cycle without a read, for RTL and netlist runs.
+     - ``tb/mem_model_tb.sv`` (fails on the kit's model); ``+test=bist``
+   * - DR-13
+     - Gated registers with a synchronous reset outside the gate's enable never
+       see an edge during reset.
+     - medium
+     - Reset is part of every clock gate's enable.
+     - Four-state reset check, ``tests/xcheck.sh``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-14
+     - A store hit returns a translation while its C update waits in the R/C
+       queue. A snoop of another PTE of the same group cancels the update and
+       removes the entry, but the core keeps writing the page through its own
+       cache, so C stays clear in memory.
+     - high
+     - Queued R/C stores are sent, each writing only its byte, and the credit
+       follows their acknowledgement (as in DR-1).
+     - ``+test=cases``, ``mc1``; message model (cancel variant)
+   * - DR-15
+     - A fill's filter and group-tag writes complete, but its valid bit is set
+       many cycles later behind replays. A snoop in between is not compared
+       with the engine and its walk finds the bit still clear. A second gap
+       follows while the engine answers waiting replays from its old result.
+     - high
+     - Engines are compared with snoops until the valid bit is set and the
+       last replay has answered. A match leaves no valid entry and refetches
+       before later replays are answered.
+     - ``+test=snoop``, ``dr2_offset``; ``+test=cases``, ``mc4``, ``mc9``
+   * - DR-16
+     - A fill overwrites the victim's group tag while the victim is still
+       valid, so a snoop of the victim's group finds the new tag and leaves the
+       victim usable.
+     - high
+     - The fill clears the victim's valid bit first and reserves the way until
+       it sets the bit or is abandoned.
+     - ``+test=cases``, replacement of a valid entry under a snoop
+   * - DR-17
+     - Two units each hold a snoop credit until their own R/C store to the
+       group is acknowledged, while L2 acknowledges only after both credits
+       return. Both hang.
+     - high
+     - L2 acknowledges an R/C store once it is ordered and never waits for a
+       snoop credit (interface note and integration notes).
+     - Message model with two units (l2-credit variant fails); ``+test=cases``,
+       ``mc6``
+   * - DR-18
+     - Six store lookups in flight hit six clean pages while ``rc_ready`` is
+       low and the R/C queue has one free entry. Five updates have nowhere to
+       go, and their C bits are lost.
+     - high
+     - A request is accepted only while the R/C queue also has a free entry for
+       every lookup in flight. The queue has 8 entries.
+     - ``+test=cases``, R/C queue full
+   * - DR-19
+     - Filter bits are set by fills and cleared only by sweeps, so after some
+       milliseconds most are set and each snoop walks most of the TLB, removing
+       entries of unrelated groups.
+     - medium
+     - The group tag holds the 11 index bits of the filter vector and a 5-bit
+       fold of the bits above, and a walk clears its bit when no valid entry
+       with that vector index remains in its sets and no fill into them is
+       open (the last condition from MC-10 of the pipeline model).
+     - ``+test=cases``, unrelated entries survive a snoop; pipeline model
+       (bit-clear variant)

@@ -1,0 +1,244 @@
+Hron-MMU plan
+=============
+
+Hron-MMU is the hashed page-table translation unit of one server core. It sits
+behind the core's effective-to-real caches, takes one translation request per
+cycle and returns a real address with its attributes. Each hardware thread has
+its own segment lookaside buffer (SLB). A 1,024-entry TLB holds page
+translations, four reload engines walk the page table in memory through L2, and
+a snoop filter with an invalidation engine removes translations whose page
+table entries other agents rewrite. The block is one flat ASAP7 level,
+``hron_mmu``, closed at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C with 5% OCV.
+There is one unit per core and 32 per die, so area is paid for 32 times.
+
+The ports, registers, translation function and ordering rules are specified in
+the Hron-MMU interface note. This note covers how the block does it, the
+clocking, test, floorplan and power grid, and derives the main sizes and
+margins.
+
+Sizing
+------
+
+``THREADS`` in ``hron_mmu_pkg`` sets the number of threads with their own SLB.
+The requirements plan 8 and accept 4 to 8. Each thread costs two 32x46 macros
+and roughly 7,000 cells, and throughput does not depend on it. The choice is made
+from the placed cell count against the requirements' 82,000 and recorded in the
+run table.
+
+====================  =========  =======================================
+Memory                Count      Use
+====================  =========  =======================================
+``fakeram_256x64``    8          TLB tag and data, one each per way
+``fakeram_256x64``    8          snoop filter, 2,048 vectors of 64 bits
+``fakeram_256x64``    1          group tags, four 16-bit tags per set
+``fakeram_32x46``     2 x 8      VSID and flags of each thread's SLB
+====================  =========  =======================================
+
+Every macro sits behind a wrapper (``mem_256x64``, ``mem_32x46``) that holds
+its BIST collar. Clock gates sit behind ``clock_gate`` and synchronizers behind
+``sync_2ff``.
+
+Units
+-----
+
+=================  ==========================================================
+Unit               Contents
+=================  ==========================================================
+``lookup_pipe``    Request register, stage valids, slot arbitration between
+                   lookups, replays, fills and management operations, VPN and
+                   set hash, protection, R/C decision, response register.
+``slb_thread``     One per thread. 32 entries of ESID, segment size and valid
+                   in flops with a parallel match, VSID and flags in two 32x46
+                   macros.
+``tlb``            4 ways by 256 sets. Tag and data macros per way, valid, R
+                   and C bits and replacement pointers in flops, way compare
+                   and hit select.
+``reload_ctrl``    8-entry miss queue, allocation with merging of misses to
+                   one page, replay of waiting requests.
+``reload_engine``  Four. PTEG hash, L2 read, two PTE compares per beat, fill
+                   sequence, stale mark.
+``rc_queue``       R/C stores, acknowledgements, the open-store check that
+                   holds a reload and a snoop credit.
+``snoop_filter``   Snoop queue with credits, own-store and range check, the
+                   filter in eight macros, the clearing sweep.
+``inval_engine``   Walks of the four sets that a filter bit marks, group-tag
+                   macro, valid-bit clears, filter bit clears.
+``ahb_regs``       AHB-Lite slave on ``hclk`` with the configuration and BIST
+                   registers.
+``cfg_cdc``        Handshakes that carry configuration and BIST start to
+                   ``clk`` and BIST status back.
+``mbist_ctrl``     March C- controller for all 33 macros in parallel.
+``mbist_collar``   Input mux, comparator and sticky fail flag of one macro.
+``reset_sync``     Reset synchronizer of each domain, bypassed in test mode.
+=================  ==========================================================
+
+Lookup pipeline
+---------------
+
+A request accepted at edge 0 is answered at edge 7 when it hits and no other
+work takes its slot. Every macro input comes from a register, and the collar's
+mux sits between that register and the macro pin in a cycle that holds only
+wire and the mux. The functional compare paths therefore see no BIST logic.
+
+=====  ===================================================================
+Cycle  Work
+=====  ===================================================================
+1      ESID match in every thread tile against the broadcast EA, qualified by
+       thread. One-hot to index, SLB address register.
+2      SLB macros of the requesting thread read (chip enable per thread).
+3      VSID and flags selected by thread, VPN formed, set hash, TLB address
+       register placed beside the TLB.
+4      Eight TLB macros read. Valid, R and C bits of the set selected.
+5      Way compare of tag, partition and valid, hit select, in the cycle in
+       which tag and data arrive.
+6      Valid bit of the hit way checked again, protection, RA, R/C decision,
+       miss handed to the reload logic.
+7      Response register drives ``rsp_*``.
+=====  ===================================================================
+
+A fill, a management operation and a replay each take a pipeline slot ahead of
+new requests, and ``req_ready`` is low for that cycle. The pipeline never
+freezes, because the macros of the stages behind a miss have already been
+clocked. A request is accepted only while the miss queue and the R/C queue
+each have a free entry for every lookup in flight, so a miss or an R/C store
+coming out of cycle 6 always has a place. Both queues have 8 entries: six
+lookups in cycles 1 to 6 plus the lag of the registered ``req_ready``.
+
+A replay answers from its engine's result and does not look the TLB up again,
+so a page fault or machine check cannot loop.
+
+Reload, R/C and snoop ordering
+------------------------------
+
+The rules below are model-checked in two small models (see the protocol
+model note). Their effect at the ports is in the interface note.
+
+- A miss hashes the VPN and reads the primary PTEG in four beats, matching two
+  PTEs a beat, then the secondary one. Misses to one page merge onto one
+  engine.
+- A reload whose PTEG has an R/C store queued or unacknowledged holds its L2
+  read until the acknowledgement.
+- A fill first clears the victim's valid bit and reserves that way, then
+  updates the group-tag word and the filter word by read, merge and write,
+  then writes tag and data, and last sets the valid bit in its pipeline slot.
+  The filter and group-tag macros have no write mask, so a later update of an
+  open word takes the merged value forwarded from the earlier one, and a probe
+  or walk of an open word waits for it.
+- A snoop inside the table is compared on arrival with every engine holding
+  its PTEG, from the L2 read until the fill's valid bit is set and its last
+  replay has answered. A match marks the engine stale: the valid bit is not set
+  and the engine reads the PTEG again before it answers later replays.
+- A probe reads the filter vector of the PTEG. For each set bit the walk reads
+  the group tags of four sets and clears every valid way whose tag matches.
+  The group tag holds the PTEG index bits that select the vector and a 5-bit
+  fold of the bits above, so a walk clears other groups' entries only when
+  the fold collides, and afterwards the bit is cleared when no valid entry with
+  that vector index remains in its sets. The filter therefore does not fill up
+  with stale bits between sweeps.
+- A snoop's credit returns when its walk is done, when the lookups that were in
+  the pipeline at its last clear have passed cycle 6, and when every R/C store
+  to its PTEG that was queued or sent is acknowledged. R/C stores are never
+  cancelled: each writes only the byte of R or of C, so it cannot overwrite a
+  rewritten PTE, and a change bit that the core has relied on always reaches
+  memory.
+- In cycle 6 the hit way's valid bit is checked again. A lookup whose entry a
+  walk cleared after cycle 5 becomes a miss and refetches.
+- TLB invalidate all, the end of ``rst_n``, the end of BIST and a change of
+  table base or size clear the filter with a 256-cycle sweep. No fill slot is
+  granted during the sweep, probes wait, and engines in flight are marked
+  stale.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (833 ps) drives everything except ``ahb_regs`` and the ``hclk`` side
+of ``cfg_cdc``. ``hclk`` (1250 ps) is asynchronous to it. Configuration crosses
+under a four-phase request and acknowledge handshake that starts only on an AHB
+write or on the ``clk`` side's request for a copy after its reset. The data
+crosses from a holding register without reset, so a transfer cut by
+``hresetn`` is completed with the written values or discarded whole. BIST start
+crosses the same way and BIST status returns through ``sync_2ff`` instances.
+Each crossing is bounded in the constraints by ``set_max_delay
+-ignore_clock_latency`` of one destination period.
+
+Every flop has a synchronous reset or none, because ASAP7 has no scan flop with
+an asynchronous reset. ``reset_sync`` brings each pin reset into its domain
+through two flops and is bypassed in test mode. Clock gates on the SLB entry
+registers and the reload engines take ``test_mode | scan_en`` as test enable,
+and the synchronous reset is part of each gate's enable, so gated registers see
+an edge during reset.
+
+==========  ============  ==========  ==============================  ========
+Mode        ``test_mode``  ``scan_en``  Clocks                          Collars
+==========  ============  ==========  ==============================  ========
+``func``    0             0           ``clk`` 833 ps, ``hclk`` 1250    function
+``bist``    0             0           ``clk`` 833 ps, ``hclk`` 1250    BIST
+``shift``   1             1           both 10 ns from the tester       function
+==========  ============  ==========  ==============================  ========
+
+In ``bist`` the collar select register of ``mbist_ctrl`` is held at 1 by case
+analysis, so the timed paths are the march's.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop is on one of 16 chains, balanced to within one flop. Flops are
+swapped to ``SDFH*`` cells after the floorplan and stitched by location after
+the first global placement. The ``hclk`` flops head their chains, followed by
+a ``DLLx1`` lockup latch and then ``clk`` flops. ``SDFH`` has only an inverted
+output, so a chain inverts at each flop, and the shift simulation expects it.
+``scan_en`` is distributed by a buffer tree.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- applies ten operations to each word, with a solid and a
+checkerboard background, to all 33 macros in parallel:
+2 x 10 x 256 = 5,120 cycles plus the pipeline and the drain, against the
+requirements' 20,000. The 32-word macros take part at addresses 0 to 31.
+Each collar registers the BIST bus next to its macro, compares the read data
+with the expected data and holds a sticky fail flag.
+
+Timing budgets
+--------------
+
+==========================  =========  ==========================================
+Path                        Budget ps  Basis
+==========================  =========  ==========================================
+Period                      833        requirements
+Setup uncertainty           25         requirements
+Flop clock-to-Q and setup   about 70   ASAP7 SS, LVT
+TLB compare cycle           about 590  macro clock-to-output 218 ps typical, 240
+                                       with the 10% derate of a typical-only view;
+                                       wire 40, 62-bit compare 200, hit select
+                                       80, setup 30; 808 ps left after
+                                       uncertainty
+East port paths             353        833 - 455 - 25 for clock-to-output, wire
+                                       and setup, so east port registers sit
+                                       within a few microns of their pins
+West input paths            478        833 - 330 - 25
+West output paths           433        833 - 375 - 25
+AHB paths                   587        1250 x 50% - 38
+==========================  =========  ==========================================
+
+Every port is registered at the edge of the block.
+
+Floorplan
+---------
+
+The floorplan is derived from the data flow: requests enter on the west, the
+thread tiles match the EA on the west third, the TLB sits in the center and the
+L2 and snoop ports on the east. The derivation of the outline from the first
+synthesis is in the run records.
+
+Power
+-----
+
+M1 rails and M2 followpins carry the cell supply. Straps on M5 and M6 and M7
+straps join the rows to a mesh on M8 and M9, which carry no signal. Macros
+join through a grid on M5. Static IR drop is held to 3% per rail, with the
+requirements' estimates of 4.0 mW per 256x64 macro and 1.2 mW per 32x46
+macro: 17 x 4.0 + 16 x 1.2 = 87.2 mW of macros alone.
