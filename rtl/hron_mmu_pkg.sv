@@ -2,7 +2,7 @@
 package hron_mmu_pkg;
 
   // SIZING
-  parameter int THREADS = 8;               // threads with their own SLB, 4 to 8
+  parameter int THREADS = 4;               // threads with their own SLB, 4 to 8
 
   localparam int SLB_ENTRIES = 32;
   localparam int TLB_SETS = 256;
@@ -82,9 +82,9 @@ package hron_mmu_pkg;
     logic        ce;
     logic        we;
     logic [7:0]  addr;
-    logic [63:0] wdata;
+    logic [1:0]  write_pair;               // odd and even bit of the write pattern
     logic        compare;
-    logic [63:0] expected;
+    logic [1:0]  expect_pair;              // odd and even bit of the expected pattern
     logic        clear;
   } bist_bus_t;
 
