@@ -36,3 +36,67 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# PORT DRIVERS AND LOADS
+# The specification gives no drive or load for the block's ports; a two-times buffer and 10 fF
+# stand for the neighbouring logic at every port.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# TEST PORTS IN THE FUNCTIONAL MODES
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# SHIFT MODE
+# The tester runs both clocks at 10 ns; every port keeps its functional budget in ns.
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "mgmt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "rc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "snp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4165]
+output_ns = [0.0, 0.4165]
