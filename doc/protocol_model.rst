@@ -1,15 +1,46 @@
 Protocol model check
 ====================
 
-The reload, R/C store and snoop rules (the twelve protocol rules decided for the specification,
-which refine the architecture plan's section "Reload, R/C and snoop ordering") were
-model-checked in Murphi with rumur before their RTL is written. We wrote two
-models. The message model checks the traffic between two units and one L2. The pipeline model
-checks, cycle by cycle, the fill sequence that reads and later writes the filter word, the
-group-tag word and the TLB valid bits. Both run with ``make model``, which calls
-``model/murphi/run.sh``. The message model passes with the rules as decided. The pipeline model
-finds one flaw in the filter-bit clear of rule 8 (MC-10). We recommend a change to it, and the
-model passes with that change.
+The reload, R/C store and snoop rules of the plan (section Reload, R/C and snoop ordering)
+are model-checked in Murphi with rumur. We wrote two models. The message model checks the
+traffic between two units and one L2. The pipeline model checks, cycle by cycle, the fill
+sequence that reads and later writes the filter word, the group-tag word and the TLB valid
+bits. Both run with ``make model``, which calls ``model/murphi/run.sh``. The message model
+passes with the rules as written. The pipeline model found one flaw in the filter-bit clear
+after a walk (MC-10). The rule was changed so that the bit stays while a fill into its sets is
+open, and the model passes with the change.
+
+Rules checked
+-------------
+
+The models refer to the rules by these numbers.
+
+#. A lookup reads the valid bits for its hit decision and checks the hit way's valid bit again
+   in cycle 6. A lookup whose entry a walk cleared in between becomes a miss.
+#. A hit that needs R or C sets the entry's bits and queues an R/C store that writes only the
+   byte of R or of C. A request is accepted only while the miss queue and the R/C queue have a
+   free entry for every lookup in flight.
+#. A reload whose PTEG has an R/C store queued or unacknowledged holds its L2 read until the
+   acknowledgement.
+#. L2 acknowledges an R/C store once it is ordered and never waits for a snoop credit.
+#. Misses to one page merge onto one engine, and replays answer from the engine's result.
+#. A fill clears the victim's valid bit and reserves the way, updates the group-tag word and
+   the filter word by read, merge and write, writes tag and data, and sets the valid bit in its
+   slot unless the engine is stale. A later update of an open word takes the merged value
+   forwarded from the earlier one, and a probe or walk of an open word waits.
+#. A snoop inside the table marks stale every engine holding its PTEG, from the L2 read until
+   the fill's valid bit is set and its last replay has answered. A stale engine sets no valid
+   bit and refetches.
+#. A probe reads the filter vector, a walk clears every valid way of the marked sets whose
+   group tag matches, and the bit is cleared when no valid entry with that vector index
+   remains in its sets and no fill into them is open (the last condition from MC-10).
+#. A snoop's credit returns when its walk is done, the lookups in the pipeline at its last
+   clear have passed cycle 6, and every R/C store to its PTEG queued or sent before is
+   acknowledged. Queued R/C stores are never cancelled.
+#. TLB invalidate all, the end of ``rst_n`` and of BIST clear the filter with a 256-cycle
+   sweep. No fill slot is granted during it, probes wait, and engines in flight are stale.
+#. A change of table base or size invalidates the TLB and marks every engine stale.
+#. The east partners share ``rst_n``, and the unit returns its 8 credits after it.
 
 Message model
 -------------
@@ -194,7 +225,8 @@ needed for the walk's own filter write, which must not be lost under a fill's wr
 Rules decided here
 ------------------
 
-The plan leaves these points open. Each is written as a rule for the specification.
+The plan leaves these points open. The models take them as follows, and the specification
+follows them unless an item says otherwise.
 
 #. A walk clears a filter bit only when no way in its four sets is valid with that vector index
    and no fill into those sets is past its slot (between the victim clear and the valid set).
@@ -208,8 +240,10 @@ The plan leaves these points open. Each is written as a rule for the specificati
    when every unit has returned the credit of its snoop.
 #. The L2 snoop sender records every ordered write whatever the credits, and merges a write into
    an unsent snoop to the same line. ``rc_ready`` never depends on snoop credits (rule 4).
-#. A lookup that needs an R/C store while that page's R/C entry is still open is handled as a
-   miss.
+#. In the message model, a lookup that needs an R/C store while that page's R/C entry is still
+   open is handled as a miss, because the model has one R/C entry per page. The design instead
+   queues a second store (the interface note allows two stores for one PTE), which the model
+   does not cover.
 #. An engine marked stale answers none of its waiting lookups from the stale data. The replay
    answers from the refetch.
 #. Forwarding takes the merged words of the update whose write completes in the cycle of the
