@@ -43,12 +43,20 @@ L2 rules
   units that each waited for the other would hang.
 - A snoop is sent for every ordered write to a line of the page table, also to
   the unit whose R/C store made it (with ``snp_own`` set), or not to that unit
-  at all.
+  at all. The sender records every ordered write whatever its credits, and may
+  merge a write into a snoop of the same line that it has not sent yet.
+- ``rc_ready`` never depends on snoop credits.
 
 Software rules
 --------------
 
 - The table base must be aligned to the table size.
+- A valid PTE is changed by clearing V, waiting until the write is complete,
+  and then writing the new contents. A write to the page table is complete for
+  its writer when every unit has returned the credit of its snoop. An R/C
+  store that was ordered before the clear can still set R or C in the cleared
+  entry, which software must allow for, as on other machines with hardware R/C
+  updates.
 - SLB and TLB contents are lost across a memory BIST run. Software rewrites the
   SLB afterwards.
 - A request is translated with new configuration values once CONFIG_STATUS
