@@ -204,18 +204,18 @@ module ahb_regs
     endcase
   end
 
+  // The transfer qualifies the read data only at the last gate, because hsel and htrans
+  // arrive late in the cycle.
+  logic read_now;
+
+  assign read_now = (serve_held & ~held_write) | (access & size_ok & ~hwrite);
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       hrdata <= 32'd0;
     end
-    else if (serve_held && !held_write) begin
-      hrdata <= read_value;
-    end
-    else if (access && size_ok && !hwrite) begin
-      hrdata <= read_value;
-    end
     else begin
-      hrdata <= 32'd0;
+      hrdata <= read_value & {32{read_now}};
     end
   end
 

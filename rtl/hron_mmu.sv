@@ -204,9 +204,9 @@ module hron_mmu
     .bist_ce           (bist.ce),
     .bist_we           (bist.we),
     .bist_addr         (bist.addr),
-    .bist_wdata        (bist.wdata),
+    .bist_write_pair   (bist.write_pair),
     .bist_compare      (bist.compare),
-    .bist_expect       (bist.expected),
+    .bist_expect_pair  (bist.expect_pair),
     .bist_clear        (bist.clear),
     .collar_fail_large (collar_fail_large),
     .collar_fail_small (collar_fail_small)
@@ -256,7 +256,7 @@ module hron_mmu
   // SEGMENT LOOKASIDE BUFFERS
   logic [THREADS-1:0]          slb_lookup_valid;
   logic [2:0]                  slb_lookup_thread;
-  logic [THREADS-1:0][63:28]   slb_lookup_ea;
+  logic [THREADS-1:0][SLB_EA_COPIES-1:0][63:28] slb_lookup_ea;
   logic                        slb_mgmt_valid;
   logic [1:0]                  slb_mgmt_op;
   logic [2:0]                  slb_mgmt_thread;
@@ -272,29 +272,29 @@ module hron_mmu
     slb_thread #(
       .THREAD (thread)
     ) u_slb (
-      .clk           (clk),
-      .rst_n         (rst_sync_n),
-      .test_enable   (test_enable),
-      .lookup_valid  (slb_lookup_valid[thread]),
-      .lookup_thread (slb_lookup_thread),
-      .lookup_ea     (slb_lookup_ea[thread]),
-      .mgmt_valid    (slb_mgmt_valid),
-      .mgmt_op       (slb_mgmt_op),
-      .mgmt_thread   (slb_mgmt_thread),
-      .mgmt_data     (slb_mgmt_data),
-      .clear_all     (slb_clear_all),
-      .hit           (thread_hit[thread]),
-      .vsid          (thread_vsid[thread]),
-      .flags         (thread_flags[thread]),
-      .bist_sel      (bist.sel),
-      .bist_ce       (bist.ce),
-      .bist_we       (bist.we),
-      .bist_addr     (bist.addr),
-      .bist_wdata    (bist.wdata),
-      .bist_compare  (bist.compare),
-      .bist_expect   (bist.expected),
-      .bist_clear    (bist.clear),
-      .bist_fail     (collar_fail_small[2 * thread +: 2])
+      .clk              (clk),
+      .rst_n            (rst_sync_n),
+      .test_enable      (test_enable),
+      .lookup_valid     (slb_lookup_valid[thread]),
+      .lookup_thread    (slb_lookup_thread),
+      .lookup_ea        (slb_lookup_ea[thread]),
+      .mgmt_valid       (slb_mgmt_valid),
+      .mgmt_op          (slb_mgmt_op),
+      .mgmt_thread      (slb_mgmt_thread),
+      .mgmt_data        (slb_mgmt_data),
+      .clear_all        (slb_clear_all),
+      .hit              (thread_hit[thread]),
+      .vsid             (thread_vsid[thread]),
+      .flags            (thread_flags[thread]),
+      .bist_sel         (bist.sel),
+      .bist_ce          (bist.ce),
+      .bist_we          (bist.we),
+      .bist_addr        (bist.addr),
+      .bist_write_pair  (bist.write_pair),
+      .bist_compare     (bist.compare),
+      .bist_expect_pair (bist.expect_pair),
+      .bist_clear       (bist.clear),
+      .bist_fail        (collar_fail_small[2 * thread +: 2])
     );
   end
 
@@ -338,6 +338,7 @@ module hron_mmu
   logic          rc_update;
   logic [7:0]    rc_update_set;
   logic [1:0]    rc_update_way;
+  logic [3:0]    rc_update_ways;
   logic          rc_update_referenced;
   logic          rc_update_changed;
   logic          walk_clear;
@@ -464,6 +465,7 @@ module hron_mmu
     .rc_update              (rc_update),
     .rc_update_set          (rc_update_set),
     .rc_update_way          (rc_update_way),
+    .rc_update_ways         (rc_update_ways),
     .rc_update_referenced   (rc_update_referenced),
     .rc_update_changed      (rc_update_changed),
     .clear_all              (clear_all),
@@ -562,6 +564,7 @@ module hron_mmu
     .rc_update            (rc_update),
     .rc_update_set        (rc_update_set),
     .rc_update_way        (rc_update_way),
+    .rc_update_ways       (rc_update_ways),
     .rc_update_referenced (rc_update_referenced),
     .rc_update_changed    (rc_update_changed),
     .bist                 (bist),

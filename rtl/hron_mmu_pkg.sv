@@ -5,6 +5,7 @@ package hron_mmu_pkg;
   parameter int THREADS = 4;               // threads with their own SLB, 4 to 8
 
   localparam int SLB_ENTRIES = 32;
+  localparam int SLB_EA_COPIES = 4;        // request EA registers per thread tile
   localparam int TLB_SETS = 256;
   localparam int TLB_WAYS = 4;
   localparam int ENGINES = 4;

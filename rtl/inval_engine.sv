@@ -147,21 +147,21 @@ module inval_engine
   end
 
   mem_256x64 u_group_tags (
-    .clk          (clk),
-    .ce           (op_ce),
-    .we           (op_we),
-    .addr         (op_addr),
-    .wdata        (op_wdata),
-    .rdata        (rdata),
-    .bist_sel     (bist.sel),
-    .bist_ce      (bist.ce),
-    .bist_we      (bist.we),
-    .bist_addr    (bist.addr),
-    .bist_wdata   (bist.wdata),
-    .bist_compare (bist.compare),
-    .bist_expect  (bist.expected),
-    .bist_clear   (bist.clear),
-    .bist_fail    (bist_fail)
+    .clk              (clk),
+    .ce               (op_ce),
+    .we               (op_we),
+    .addr             (op_addr),
+    .wdata            (op_wdata),
+    .rdata            (rdata),
+    .bist_sel         (bist.sel),
+    .bist_ce          (bist.ce),
+    .bist_we          (bist.we),
+    .bist_addr        (bist.addr),
+    .bist_write_pair  (bist.write_pair),
+    .bist_compare     (bist.compare),
+    .bist_expect_pair (bist.expect_pair),
+    .bist_clear       (bist.clear),
+    .bist_fail        (bist_fail)
   );
 
   // WALK READS

@@ -42,7 +42,7 @@ module lookup_pipe
   // SLB (cycle 1 out, cycle 3 in)
   output logic [THREADS-1:0]        slb_lookup_valid,     // one request register copy a tile
   output logic [2:0]    slb_lookup_thread,
-  output logic [THREADS-1:0][63:28] slb_lookup_ea,
+  output logic [THREADS-1:0][SLB_EA_COPIES-1:0][63:28] slb_lookup_ea,
   output logic          slb_mgmt_valid,
   output logic [1:0]    slb_mgmt_op,
   output logic [2:0]    slb_mgmt_thread,
@@ -81,6 +81,7 @@ module lookup_pipe
   output logic          rc_update,
   output logic [7:0]    rc_update_set,
   output logic [1:0]    rc_update_way,
+  output logic [3:0]    rc_update_ways,     // one-hot copy for the TLB's bypasses
   output logic          rc_update_referenced,
   output logic          rc_update_changed,
   input  logic          clear_all,
@@ -201,13 +202,25 @@ module lookup_pipe
   logic       rc_room;
   logic       invalidate_in_r0;
 
-  always_comb begin
-    lookups_in_flight = 4'(req_ready);
-    stores_in_flight = 4'(req_ready) + 4'(grant_replay);
-    lookups_in_flight += 4'(r0.lookup) + 4'(p1.lookup) + 4'(p2.lookup) + 4'(p3.lookup) + 4'(p4.lookup) + 4'(p5.lookup);
-    stores_in_flight += 4'(r0.lookup | r0.replay) + 4'(p1.lookup | p1.replay) + 4'(p2.lookup | p2.replay);
-    stores_in_flight += 4'(p3.lookup | p3.replay) + 4'(p4.lookup | p4.replay) + 4'(p5.lookup | p5.replay);
+  // The slots p1 to p5 are counted a cycle ahead from r0 to p4, since the stages shift
+  // on every edge. Only the two newest slots are added in the cycle of the decision.
+  logic [2:0] lookups_in_pipe;
+  logic [2:0] stores_in_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookups_in_pipe <= 3'd0;
+      stores_in_pipe <= 3'd0;
+    end
+    else begin
+      lookups_in_pipe <= 3'(r0.lookup) + 3'(p1.lookup) + 3'(p2.lookup) + 3'(p3.lookup) + 3'(p4.lookup);
+      stores_in_pipe <= 3'(r0.lookup | r0.replay) + 3'(p1.lookup | p1.replay) + 3'(p2.lookup | p2.replay)
+                        + 3'(p3.lookup | p3.replay) + 3'(p4.lookup | p4.replay);
+    end
   end
+
+  assign lookups_in_flight = 4'(lookups_in_pipe) + 4'(req_ready) + 4'(r0.lookup);
+  assign stores_in_flight = 4'(stores_in_pipe) + 4'(req_ready) + 4'(grant_replay) + 4'(r0.lookup | r0.replay);
 
   assign miss_room = miss_free > lookups_in_flight;
   assign rc_room = rc_free > stores_in_flight;
@@ -314,7 +327,9 @@ module lookup_pipe
 
   always_ff @(posedge clk) begin
     for (int thread = 0; thread < THREADS; thread++) begin
-      slb_lookup_ea[thread] <= req_ea[63:28];
+      for (int copy = 0; copy < SLB_EA_COPIES; copy++) begin
+        slb_lookup_ea[thread][copy] <= req_ea[63:28];
+      end
     end
   end
 
@@ -720,6 +735,7 @@ module lookup_pipe
   always_ff @(posedge clk) begin
     rc_update_set <= p5.set;
     rc_update_way <= p5.replay ? engine_installed_way[p5.engine] : p5.way;
+    rc_update_ways <= 4'd1 << (p5.replay ? engine_installed_way[p5.engine] : p5.way);
     rc_update_referenced <= need_referenced;
     rc_update_changed <= need_changed;
     engine_rc_engine <= p5.engine;
@@ -777,6 +793,11 @@ module lookup_pipe
   fills_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant_fill && (r0.fill || p2.fill)));
   no_fill_in_sweep: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fill_grant && sweep_busy));
   miss_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) miss_valid |-> miss_free != 4'd0);
+  lookups_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    lookups_in_pipe == 3'(p1.lookup) + 3'(p2.lookup) + 3'(p3.lookup) + 3'(p4.lookup) + 3'(p5.lookup));
+  stores_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    stores_in_pipe == 3'(p1.lookup | p1.replay) + 3'(p2.lookup | p2.replay) + 3'(p3.lookup | p3.replay)
+                      + 3'(p4.lookup | p4.replay) + 3'(p5.lookup | p5.replay));
   store_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rc_enqueue |-> rc_free != 4'd0);
 
 endmodule

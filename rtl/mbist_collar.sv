@@ -23,17 +23,16 @@ module mbist_collar #(
   input  logic                 bist_ce,
   input  logic                 bist_we,
   input  logic [7:0]           bist_addr,
-  input  logic [63:0]          bist_wdata,    // one cycle after its bist_ce
-  input  logic                 bist_compare,  // one cycle after its bist_ce
-  input  logic [63:0]          bist_expect,   // in the cycle the read data arrives
+  input  logic [1:0]           bist_write_pair,   // with its bist_ce
+  input  logic                 bist_compare,      // one cycle after its bist_ce
+  input  logic [1:0]           bist_expect_pair,  // one cycle before the read data arrives
   input  logic                 bist_clear,
   output logic                 bist_fail
 );
 
   // LOCAL BUS REGISTER
-  // Only the operation and address are registered here. Write and expected
-  // data are launched by the controller a cycle later instead, so each
-  // collar saves 2 x WIDTH flops and those paths still have a whole cycle.
+  // The bus carries the patterns as their odd and even bit only. They are
+  // registered here and widened beside the macro, so the wide nets stay local.
   logic                 in_range;
   logic                 local_ce;
   logic                 local_we;
@@ -41,6 +40,10 @@ module mbist_collar #(
   logic                 local_in_range;
   logic                 local_compare;
   logic                 local_clear;
+  logic [1:0]           local_write_pair;
+  logic [1:0]           local_expect_pair;
+  logic [WIDTH-1:0]     local_wdata;
+  logic [WIDTH-1:0]     local_expect;
   logic                 mismatch;
 
   if (ADDR_BITS < 8) begin : g_partial
@@ -57,16 +60,24 @@ module mbist_collar #(
     local_in_range <= in_range;
     local_compare <= bist_compare & local_in_range;
     local_clear <= bist_clear;
+    local_write_pair <= bist_write_pair;
+    local_expect_pair <= bist_expect_pair;
+  end
+
+  // PATTERN REPLICATION
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_pattern
+    assign local_wdata[bit_index] = local_write_pair[bit_index % 2];
+    assign local_expect[bit_index] = local_expect_pair[bit_index % 2];
   end
 
   // INPUT MUX
   assign ram_ce = bist_sel ? local_ce : ce;
   assign ram_we = bist_sel ? local_we : we;
   assign ram_addr = bist_sel ? local_addr : addr;
-  assign ram_wdata = bist_sel ? bist_wdata[WIDTH-1:0] : wdata;
+  assign ram_wdata = bist_sel ? local_wdata : wdata;
 
   // COMPARE
-  assign mismatch = (ram_rdata != bist_expect[WIDTH-1:0]);
+  assign mismatch = (ram_rdata != local_expect);
 
   always_ff @(posedge clk) begin
     if (local_clear) begin

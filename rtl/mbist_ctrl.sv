@@ -19,9 +19,9 @@ module mbist_ctrl
   output logic        bist_ce,
   output logic        bist_we,
   output logic [7:0]  bist_addr,
-  output logic [63:0] bist_wdata,
+  output logic [1:0]  bist_write_pair,    // with its bist_ce
   output logic        bist_compare,
-  output logic [63:0] bist_expect,
+  output logic [1:0]  bist_expect_pair,   // with its bist_compare
   output logic        bist_clear,
   input  logic [LARGE_MACROS-1:0] collar_fail_large,
   input  logic [SMALL_MACROS-1:0] collar_fail_small
@@ -106,8 +106,8 @@ module mbist_ctrl
   // BUS, OPERATION STAGE
   logic       stage0_read;
   logic       stage0_checkerboard;
-  logic       stage0_write_polarity;
   logic       stage0_expect_polarity;
+  logic [1:0] address_background;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,20 +122,19 @@ module mbist_ctrl
     end
   end
 
+  // A word pattern has one value on its even bits and one on its odd bits, so the bus
+  // carries only that pair and each collar widens it. Bit 0 of a pair is the even bit.
+  assign address_background = checkerboard ? {~address[0], address[0]} : 2'b00;
+
   always_ff @(posedge clk) begin
     bist_addr <= address;
+    bist_write_pair <= address_background ^ {2{write_polarity}};
     stage0_checkerboard <= checkerboard;
-    stage0_write_polarity <= write_polarity;
     stage0_expect_polarity <= read_polarity ^ (check_run && element == LAST_ELEMENT);
   end
 
   // BUS, DATA STAGE
-  // A word pattern has one value on its even bits and one on its odd bits, so two flops
-  // drive each data bus. Bit 0 of a pair is the even bit.
   logic [1:0] background;
-  logic [1:0] write_pair;
-  logic [1:0] expect_pair;
-  logic [1:0] expect_pair_delayed;
 
   assign background = stage0_checkerboard ? {~bist_addr[0], bist_addr[0]} : 2'b00;
 
@@ -149,13 +148,8 @@ module mbist_ctrl
   end
 
   always_ff @(posedge clk) begin
-    write_pair <= background ^ {2{stage0_write_polarity}};
-    expect_pair <= background ^ {2{stage0_expect_polarity}};
-    expect_pair_delayed <= expect_pair;
+    bist_expect_pair <= background ^ {2{stage0_expect_polarity}};
   end
-
-  assign bist_wdata = {32{write_pair[1], write_pair[0]}};
-  assign bist_expect = {32{expect_pair_delayed[1], expect_pair_delayed[0]}};
 
   // SELECT AND CLEAR
   // The collars' fail flags are cleared during reset as well, so they never read unknown.

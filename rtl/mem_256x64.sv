@@ -14,9 +14,9 @@ module mem_256x64 (
   input  logic        bist_ce,            // registered in the collar
   input  logic        bist_we,
   input  logic [7:0]  bist_addr,
-  input  logic [63:0] bist_wdata,         // one cycle after its bist_ce
+  input  logic [1:0]  bist_write_pair,    // registered in the collar, one cycle after its bist_ce
   input  logic        bist_compare,       // one cycle after its bist_ce
-  input  logic [63:0] bist_expect,        // in the cycle the read data arrives
+  input  logic [1:0]  bist_expect_pair,   // registered in the collar, one cycle before the read data
   input  logic        bist_clear,         // clears the sticky fail flag
   output logic        bist_fail
 );
@@ -30,25 +30,25 @@ module mem_256x64 (
     .WIDTH     (64),
     .ADDR_BITS (8)
   ) u_collar (
-    .clk          (clk),
-    .ce           (ce),
-    .we           (we),
-    .addr         (addr),
-    .wdata        (wdata),
-    .ram_ce       (ram_ce),
-    .ram_we       (ram_we),
-    .ram_addr     (ram_addr),
-    .ram_wdata    (ram_wdata),
-    .ram_rdata    (rdata),
-    .bist_sel     (bist_sel),
-    .bist_ce      (bist_ce),
-    .bist_we      (bist_we),
-    .bist_addr    (bist_addr),
-    .bist_wdata   (bist_wdata),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (bist_fail)
+    .clk              (clk),
+    .ce               (ce),
+    .we               (we),
+    .addr             (addr),
+    .wdata            (wdata),
+    .ram_ce           (ram_ce),
+    .ram_we           (ram_we),
+    .ram_addr         (ram_addr),
+    .ram_wdata        (ram_wdata),
+    .ram_rdata        (rdata),
+    .bist_sel         (bist_sel),
+    .bist_ce          (bist_ce),
+    .bist_we          (bist_we),
+    .bist_addr        (bist_addr),
+    .bist_write_pair  (bist_write_pair),
+    .bist_compare     (bist_compare),
+    .bist_expect_pair (bist_expect_pair),
+    .bist_clear       (bist_clear),
+    .bist_fail        (bist_fail)
   );
 
   fakeram_256x64 u_ram (

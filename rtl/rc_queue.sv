@@ -51,16 +51,10 @@ module rc_queue
     end
   end
 
-  always_comb begin
-    free_count = 4'd0;
-    for (int id = 0; id < RC_QUEUE; id++) begin
-      free_count += 4'(~open[id]);
-    end
-  end
-
   // SEND ORDER
   logic [RC_QUEUE-1:0][2:0] order;
   logic [3:0]               head;                  // with a wrap bit
+  logic [3:0]               head_after;
   logic [3:0]               tail;
   logic [3:0]               waiting;
   logic [2:0]               head_id;
@@ -74,8 +68,8 @@ module rc_queue
     assign held[id] = read_pending & (pteg[id] == read_pending_pteg);
   end
 
-  assign head_id = order[head[2:0]];
   assign waiting = tail - head;
+  assign head_after = head + 4'd1;
   assign head_held = held[head_id];
   // The store port loads only when empty, so rc_ready, which arrives late from L2, only
   // clears rc_valid.
@@ -91,7 +85,7 @@ module rc_queue
         tail <= tail + 4'd1;
       end
       if (send) begin
-        head <= head + 4'd1;
+        head <= head_after;
       end
     end
   end
@@ -100,6 +94,19 @@ module rc_queue
     if (enqueue) begin
       order[tail[2:0]] <= new_id;
     end
+  end
+
+  // The head's id is kept in a register, so the store port and the checks of the head do
+  // not wait for the order lookup. An enqueue at the next head goes straight to it. Both
+  // candidates are formed before send chooses between them.
+  logic [2:0] id_at_head;
+  logic [2:0] id_after_head;
+
+  assign id_at_head = (enqueue && tail == head) ? new_id : order[head[2:0]];
+  assign id_after_head = (enqueue && tail == head_after) ? new_id : order[head_after[2:0]];
+
+  always_ff @(posedge clk) begin
+    head_id <= send ? id_after_head : id_at_head;
   end
 
   // ACKNOWLEDGEMENTS
@@ -118,6 +125,26 @@ module rc_queue
   always_ff @(posedge clk) begin
     ack_id <= rc_ack_id;
   end
+
+  // FREE COUNT
+  // The count feeds req_ready, so it is kept in a register instead of adding the open bits.
+  // The enqueue of cycle 6 comes late, so the register leaves it out for one cycle and it
+  // is taken off at the output.
+  logic [3:0] free_before_enqueue;
+  logic       enqueued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_before_enqueue <= 4'(RC_QUEUE);
+      enqueued <= 1'b0;
+    end
+    else begin
+      free_before_enqueue <= free_before_enqueue - 4'(enqueued) + 4'(ack_valid);
+      enqueued <= enqueue;
+    end
+  end
+
+  assign free_count = free_before_enqueue - 4'(enqueued);
 
   for (genvar id = 0; id < RC_QUEUE; id++) begin : g_freed
     assign freed[id] = ack_valid & (ack_id == 3'(id));
@@ -182,6 +209,16 @@ module rc_queue
   assign empty = open == '0;
 
   // ASSERTIONS
+  logic [3:0] closed_ids;
+
+  always_comb begin
+    closed_ids = 4'd0;
+    for (int id = 0; id < RC_QUEUE; id++) begin
+      closed_ids += 4'(~open[id]);
+    end
+  end
+
+  free_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_count == closed_ids);
   no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) enqueue |-> !(&open));
   ack_of_open_store: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ack_valid |-> open[ack_id] && sent[ack_id]);
   // On the wires a read and a store of one PTEG are never offered together.

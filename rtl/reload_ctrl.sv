@@ -172,10 +172,15 @@ module reload_ctrl
     end
   end
 
-  always_comb begin
-    free_entries = 4'd0;
-    for (int entry = 0; entry < MISS_QUEUE; entry++) begin
-      free_entries += 4'(entry_state[entry] == ENTRY_FREE);
+  // The free entries are counted in a register rather than by adding the states, because the
+  // count feeds req_ready. An entry is taken only by the handoff and freed only by the end
+  // of its replay, at most one of each a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_entries <= 4'(MISS_QUEUE);
+    end
+    else begin
+      free_entries <= free_entries - 4'(handoff_valid) + 4'(replay_done);
     end
   end
 
@@ -185,7 +190,6 @@ module reload_ctrl
   // A rotating pointer picks one NEW entry a cycle, and two cycles later it joins the engine
   // already fetching its page or takes an idle engine, so one page never has two engines.
   // An entry that finds no engine waits for the pointer to come round again.
-  logic [2:0]          scan;
   logic                scan_found;
   logic [2:0]          scan_entry;
   logic                pick_valid;
@@ -198,44 +202,59 @@ module reload_ctrl
   logic                allocate;
   logic [1:0]          allocate_engine;
   logic                start_pending;
-  logic [1:0]          start_pending_engine;
 
   logic                scan_valid;
   logic [2:0]          scan_pick;
   logic [MISS_QUEUE-1:0] scan_candidates;
 
+  // The pointer is kept as the mask of the entries at or after it, and the two picks in
+  // flight as one-hot masks, so the search is a lowest-first pick with no rotation.
+  logic [MISS_QUEUE-1:0] scan_from;
+  logic [MISS_QUEUE-1:0] scan_pick_mask;
+  logic [MISS_QUEUE-1:0] pick_mask;
+  logic [MISS_QUEUE-1:0] scan_upper;
+  logic [MISS_QUEUE-1:0] scan_pool;
+  logic [MISS_QUEUE-1:0] scan_first;
+  logic [MISS_QUEUE-1:0] scan_after;
+
   always_comb begin
     for (int entry = 0; entry < MISS_QUEUE; entry++) begin
-      scan_candidates[entry] = entry_state[entry] == ENTRY_NEW;
+      scan_candidates[entry] = (entry_state[entry] == ENTRY_NEW) & ~scan_pick_mask[entry] & ~pick_mask[entry];
     end
-    if (scan_valid) begin
-      scan_candidates[scan_pick] = 1'b0;
-    end
-    if (pick_valid) begin
-      scan_candidates[pick_entry] = 1'b0;
-    end
-    scan_found = 1'b0;
-    scan_entry = scan;
-    for (int step = MISS_QUEUE - 1; step >= 0; step--) begin
-      if (scan_candidates[3'(scan + 3'(step))]) begin
-        scan_found = 1'b1;
-        scan_entry = scan + 3'(step);
-      end
+    scan_upper = scan_candidates & scan_from;
+    scan_pool = (scan_upper != '0) ? scan_upper : scan_candidates;
+    scan_found = scan_candidates != '0;
+  end
+
+  always_comb begin
+    logic seen;
+
+    seen = 1'b0;
+    scan_entry = 3'd0;
+    for (int entry = 0; entry < MISS_QUEUE; entry++) begin
+      scan_first[entry] = scan_pool[entry] & ~seen;
+      scan_after[entry] = seen;
+      seen = seen | scan_pool[entry];
+      scan_entry = scan_entry | ({3{scan_first[entry]}} & 3'(entry));
     end
   end
 
   // The pick takes two registers: the entry number, then its VPN.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan <= 3'd0;
+      scan_from <= '1;
+      scan_pick_mask <= '0;
+      pick_mask <= '0;
       scan_valid <= 1'b0;
       pick_valid <= 1'b0;
     end
     else begin
+      scan_pick_mask <= scan_first & {MISS_QUEUE{scan_found}};
+      pick_mask <= scan_pick_mask;
       scan_valid <= scan_found;
       pick_valid <= scan_valid;
       if (scan_found) begin
-        scan <= scan_entry + 3'd1;
+        scan_from <= scan_first[MISS_QUEUE-1] ? '1 : scan_after;
       end
     end
   end
@@ -246,15 +265,19 @@ module reload_ctrl
     pick_vpn <= entry_vpn[scan_pick];
   end
 
+  // Every VPN is compared before the pending start selects among the results, so the
+  // select drives single bits and not the VPNs.
+  logic                start_same_page;
+  logic [ENGINES-1:0]  busy_same_page;
+  logic [ENGINES-1:0]  start_select;
+
+  assign start_same_page = start_vpn == pick_vpn;
+
   always_comb begin
     for (int engine = 0; engine < ENGINES; engine++) begin
-      engine_claimed[engine] = engine_busy[engine] | (start_pending & start_pending_engine == 2'(engine));
-      if (start_pending && start_pending_engine == 2'(engine)) begin
-        same_page[engine] = start_vpn == pick_vpn;
-      end
-      else begin
-        same_page[engine] = engine_busy[engine] & (engine_vpn[engine] == pick_vpn);
-      end
+      busy_same_page[engine] = engine_busy[engine] & (engine_vpn[engine] == pick_vpn);
+      engine_claimed[engine] = engine_busy[engine] | start_select[engine];
+      same_page[engine] = start_select[engine] ? start_same_page : busy_same_page[engine];
     end
   end
 
@@ -276,23 +299,26 @@ module reload_ctrl
   assign merge = pick_valid & (|same_page);
   assign allocate = pick_valid & ~(|same_page) & ~(&engine_claimed);
 
+  // The start is held one-hot, twice: engine_start loads the engine's registers, and
+  // start_select, with few loads, selects among the compares above.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_pending <= 1'b0;
-    end
-    else begin
-      start_pending <= allocate;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (!rst_n) begin
+        engine_start[engine] <= 1'b0;
+        start_select[engine] <= 1'b0;
+      end
+      else begin
+        engine_start[engine] <= allocate & (allocate_engine == 2'(engine));
+        start_select[engine] <= allocate & (allocate_engine == 2'(engine));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    start_pending_engine <= allocate_engine;
     start_vpn <= pick_vpn;
   end
 
-  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_start
-    assign engine_start[engine] = start_pending & (start_pending_engine == 2'(engine));
-  end
+  assign start_pending = |engine_start;
 
   // REPLAY CANDIDATE
   logic [MISS_QUEUE-1:0] replay_ready;
@@ -707,6 +733,16 @@ module reload_ctrl
 
   replay_of_ready_engine: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     replay_grant |-> engine_result_ready[entry_engine[replay_request_entry]]);
+  logic [3:0] free_states;
+
+  always_comb begin
+    free_states = 4'd0;
+    for (int entry = 0; entry < MISS_QUEUE; entry++) begin
+      free_states += 4'(entry_state[entry] == ENTRY_FREE);
+    end
+  end
+
+  free_entries_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_entries == free_states);
   miss_never_lost: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) handoff_valid |-> write_found);
   beat_to_busy_engine: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_valid |-> engine_busy[result_id]);
 

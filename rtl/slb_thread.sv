@@ -11,7 +11,7 @@ module slb_thread
   // LOOKUP (cycle 1, from the request register)
   input  logic          lookup_valid,
   input  logic [2:0]    lookup_thread,
-  input  logic [63:28]  lookup_ea,
+  input  logic [SLB_EA_COPIES-1:0][63:28] lookup_ea,  // equal copies, each for its share of the entries
 
   // MANAGEMENT (cycle 1, in its own pipeline slot)
   input  logic          mgmt_valid,
@@ -30,9 +30,9 @@ module slb_thread
   input  logic          bist_ce,
   input  logic          bist_we,
   input  logic [7:0]    bist_addr,
-  input  logic [63:0]   bist_wdata,
+  input  logic [1:0]    bist_write_pair,
   input  logic          bist_compare,
-  input  logic [63:0]   bist_expect,
+  input  logic [1:0]    bist_expect_pair,
   input  logic          bist_clear,
   output logic [1:0]    bist_fail           // [0] VSID macro, [1] flags macro
 );
@@ -106,40 +106,51 @@ module slb_thread
       large_segment <= mgmt_data[6];
     end
 
+    localparam int COPY = entry * SLB_EA_COPIES / SLB_ENTRIES;
+
     assign match[entry] = valid[entry]
-                          & (esid[35:12] == lookup_ea[63:40])
-                          & (large_segment | (esid[11:0] == lookup_ea[39:28]));
+                          & (esid[35:12] == lookup_ea[COPY][63:40])
+                          & (large_segment | (esid[11:0] == lookup_ea[COPY][39:28]));
   end
 
   // PRIORITY ENCODE
-  // A tree of 2:1 selections keeps the lowest matching entry in five levels. Each level
-  // overwrites the lower half of the working arrays, which the next level reads.
-  logic       any_match;
-  logic [4:0] match_index;
+  // The lowest matching entry wins. Groups of four are encoded in parallel, and the lowest
+  // group with a match then selects its two low index bits, so the encode is two short
+  // levels instead of a chain of five selections.
+  localparam int GROUPS = SLB_ENTRIES / 4;
+
+  logic [GROUPS-1:0]      group_hit;
+  logic [GROUPS-1:0][1:0] group_index;
+  logic [GROUPS-1:0]      group_first;
+  logic                   any_match;
+  logic [4:0]             match_index;
 
   always_comb begin
-    logic [SLB_ENTRIES-1:0] group_hit;
-    logic [4:0]             group_index [SLB_ENTRIES];
-
-    group_hit = match;
-    for (int entry = 0; entry < SLB_ENTRIES; entry++) begin
-      group_index[entry] = 5'd0;
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [3:0] quad;
+      quad = match[4 * group +: 4];
+      group_hit[group] = |quad;
+      group_index[group][0] = ~quad[0] & (quad[1] | ~quad[2]);
+      group_index[group][1] = ~quad[0] & ~quad[1];
     end
+  end
 
-    for (int level = 0; level < 5; level++) begin
-      for (int group = 0; group < (SLB_ENTRIES >> (level + 1)); group++) begin
-        if (group_hit[2 * group]) begin
-          group_index[group] = group_index[2 * group];
-        end
-        else begin
-          group_index[group] = group_index[2 * group + 1] | 5'(1 << level);
-        end
-        group_hit[group] = group_hit[2 * group] | group_hit[2 * group + 1];
-      end
+  always_comb begin
+    logic lower_hit;
+
+    lower_hit = 1'b0;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_first[group] = group_hit[group] & ~lower_hit;
+      lower_hit = lower_hit | group_hit[group];
     end
+  end
 
-    any_match = group_hit[0];
-    match_index = group_index[0];
+  always_comb begin
+    any_match = |group_hit;
+    match_index = 5'd0;
+    for (int group = 0; group < GROUPS; group++) begin
+      match_index = match_index | ({5{group_first[group]}} & {3'(group), group_index[group]});
+    end
   end
 
   // SLB ADDRESS REGISTER
@@ -184,39 +195,39 @@ module slb_thread
   logic [45:0] flags_rdata;
 
   mem_32x46 u_vsid_ram (
-    .clk          (clk),
-    .ce           (ram_ce),
-    .we           (ram_we),
-    .addr         (ram_addr),
-    .wdata        (vsid_wdata),
-    .rdata        (vsid_rdata),
-    .bist_sel     (bist_sel),
-    .bist_ce      (bist_ce),
-    .bist_we      (bist_we),
-    .bist_addr    (bist_addr),
-    .bist_wdata   (bist_wdata),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (bist_fail[0])
+    .clk              (clk),
+    .ce               (ram_ce),
+    .we               (ram_we),
+    .addr             (ram_addr),
+    .wdata            (vsid_wdata),
+    .rdata            (vsid_rdata),
+    .bist_sel         (bist_sel),
+    .bist_ce          (bist_ce),
+    .bist_we          (bist_we),
+    .bist_addr        (bist_addr),
+    .bist_write_pair  (bist_write_pair),
+    .bist_compare     (bist_compare),
+    .bist_expect_pair (bist_expect_pair),
+    .bist_clear       (bist_clear),
+    .bist_fail        (bist_fail[0])
   );
 
   mem_32x46 u_flags_ram (
-    .clk          (clk),
-    .ce           (ram_ce),
-    .we           (ram_we),
-    .addr         (ram_addr),
-    .wdata        ({42'd0, flags_wdata}),
-    .rdata        (flags_rdata),
-    .bist_sel     (bist_sel),
-    .bist_ce      (bist_ce),
-    .bist_we      (bist_we),
-    .bist_addr    (bist_addr),
-    .bist_wdata   (bist_wdata),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (bist_fail[1])
+    .clk              (clk),
+    .ce               (ram_ce),
+    .we               (ram_we),
+    .addr             (ram_addr),
+    .wdata            ({42'd0, flags_wdata}),
+    .rdata            (flags_rdata),
+    .bist_sel         (bist_sel),
+    .bist_ce          (bist_ce),
+    .bist_we          (bist_we),
+    .bist_addr        (bist_addr),
+    .bist_write_pair  (bist_write_pair),
+    .bist_compare     (bist_compare),
+    .bist_expect_pair (bist_expect_pair),
+    .bist_clear       (bist_clear),
+    .bist_fail        (bist_fail[1])
   );
 
   // SEGMENT OUTPUT

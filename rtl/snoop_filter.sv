@@ -273,8 +273,10 @@ module snoop_filter
   // PROBE SELECT
   logic       probe_read_stage;
   logic       probe_data_stage;
+  logic       probe_result_stage;
   logic [2:0] probe_entry_read;
   logic [2:0] probe_entry_data;
+  logic [2:0] probe_entry_result;
   logic       vector_empty;
   logic       walk_go;
   // A snoop waiting for its probe is first taken into a candidate register with its vector,
@@ -291,8 +293,9 @@ module snoop_filter
   logic              op_free;
 
   // Entries that need a walk are not probed while a probe result is arriving, since that
-  // result may start the one walk.
-  assign walk_free = ~walk_busy & ~walk_start & ~probe_data_stage & ~clear_open;
+  // result may start the one walk. The cycle of filter_clear is excluded as well, because a
+  // walk starting then would take clear_vector from the walk whose clear is still to come.
+  assign walk_free = ~walk_busy & ~probe_data_stage & ~probe_result_stage & ~clear_open & ~filter_clear;
   assign op_free = ~sweeping & ~sweep_go & ~fill_write_stage & ~fill_start & ~clear_write_go & ~clear_read_go;
 
   logic candidate_stuck;                       // needs the walk, which is not free
@@ -409,21 +412,21 @@ module snoop_filter
   // MACROS
   for (genvar macro = 0; macro < 8; macro++) begin : g_macro
     mem_256x64 u_filter (
-      .clk          (clk),
-      .ce           (op_ce[macro]),
-      .we           (op_we[macro]),
-      .addr         (op_addr),
-      .wdata        (op_wdata),
-      .rdata        (macro_rdata[macro]),
-      .bist_sel     (bist.sel),
-      .bist_ce      (bist.ce),
-      .bist_we      (bist.we),
-      .bist_addr    (bist.addr),
-      .bist_wdata   (bist.wdata),
-      .bist_compare (bist.compare),
-      .bist_expect  (bist.expected),
-      .bist_clear   (bist.clear),
-      .bist_fail    (bist_fail[macro])
+      .clk              (clk),
+      .ce               (op_ce[macro]),
+      .we               (op_we[macro]),
+      .addr             (op_addr),
+      .wdata            (op_wdata),
+      .rdata            (macro_rdata[macro]),
+      .bist_sel         (bist.sel),
+      .bist_ce          (bist.ce),
+      .bist_we          (bist.we),
+      .bist_addr        (bist.addr),
+      .bist_write_pair  (bist.write_pair),
+      .bist_compare     (bist.compare),
+      .bist_expect_pair (bist.expect_pair),
+      .bist_clear       (bist.clear),
+      .bist_fail        (bist_fail[macro])
     );
   end
 
@@ -435,40 +438,36 @@ module snoop_filter
     if (!rst_n) begin
       probe_read_stage <= 1'b0;
       probe_data_stage <= 1'b0;
+      probe_result_stage <= 1'b0;
     end
     else begin
       probe_read_stage <= probe_go;
       probe_data_stage <= probe_read_stage;
+      probe_result_stage <= probe_data_stage;
     end
   end
 
   always_ff @(posedge clk) begin
     probe_entry_read <= probe_entry;
     probe_entry_data <= probe_entry_read;
+    probe_entry_result <= probe_entry_data;
   end
 
-  // The walk starts one cycle after the probe data, from registers, so the filter read
-  // data only reaches the walk's start flop and the vector copy.
+  // The filter word and its empty flag are registered as they leave the macro, and the
+  // snoop is decided from them in the result stage, since the macro's clock-to-output
+  // leaves no time for the decode behind it. The walk starts in that same cycle.
   logic [2:0] walk_start_entry;
 
-  assign vector_empty = read_data == 64'd0;
-  assign walk_go = probe_data_stage & ~vector_empty & ~walk_busy & ~walk_start & ~clear_open;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walk_start <= 1'b0;
-    end
-    else begin
-      walk_start <= walk_go;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    vector_empty <= read_data == 64'd0;
     walk_vector <= read_data;
     walk_start_entry <= probe_entry_data;
     walk_index <= snoop_pteg_index[probe_entry_data][10:0];
     walk_group_tag <= group_tag_of(snoop_pteg_index[probe_entry_data]);
   end
+
+  assign walk_go = probe_result_stage & ~vector_empty & ~walk_busy & ~clear_open & ~filter_clear;
+  assign walk_start = walk_go;
 
   // STORE MASK OF A WALKED SNOOP
   // The walked snoop's PTEG is kept beside the walk, so its mask is taken from flops when the
@@ -491,19 +490,24 @@ module snoop_filter
   end
 
   // A probe takes its mask while the filter reads, so a snoop that finds its vector empty can
-  // be credited as the data arrives, within 8 cycles of the snoop.
-  logic [RC_QUEUE-1:0] probe_stores;
-  logic [RC_QUEUE-1:0] probe_stores_open;
-  logic                probe_credit;
+  // be credited in the result stage, within 8 cycles of the snoop. The credit decisions use
+  // the masks as registered, so an acknowledgement counts from the cycle after it.
+  logic [PTEG_ADDR_BITS-1:0] probe_pteg_read;
+  logic [RC_QUEUE-1:0]       probe_stores;
+  logic [RC_QUEUE-1:0]       probe_stores_result;
+  logic [RC_QUEUE-1:0]       probe_stores_open;
+  logic                      probe_credit;
 
   always_ff @(posedge clk) begin
+    probe_pteg_read <= snoop_pteg[probe_entry];
     for (int store = 0; store < RC_QUEUE; store++) begin
-      probe_stores[store] <= rc_open[store] & ~rc_freed[store] & (rc_pteg[store] == snoop_pteg[probe_entry_read]);
+      probe_stores[store] <= rc_open[store] & ~rc_freed[store] & (rc_pteg[store] == probe_pteg_read);
     end
+    probe_stores_result <= probe_stores & ~rc_freed;
   end
 
-  assign probe_stores_open = probe_stores & ~rc_freed;
-  assign probe_credit = probe_data_stage & vector_empty & (probe_stores_open == '0);
+  assign probe_stores_open = probe_stores_result & ~rc_freed;
+  assign probe_credit = probe_result_stage & vector_empty & (probe_stores_result == '0);
 
   // CREDIT SELECT
   logic [SNOOPS-1:0] credit_ready;
@@ -512,7 +516,7 @@ module snoop_filter
 
   always_comb begin
     for (int entry = 0; entry < SNOOPS; entry++) begin
-      credit_ready[entry] = snoop_state[entry] == SNOOP_STORES & (snoop_stores[entry] & ~rc_freed) == '0;
+      credit_ready[entry] = snoop_state[entry] == SNOOP_STORES & snoop_stores[entry] == '0;
     end
     credit_entry = 3'd0;
     for (int entry = SNOOPS - 1; entry >= 0; entry--) begin
@@ -545,7 +549,7 @@ module snoop_filter
             end
           end
           SNOOP_PROBING: begin
-            if (probe_data_stage && probe_entry_data == 3'(entry)) begin
+            if (probe_result_stage && probe_entry_result == 3'(entry)) begin
               if (probe_credit) begin
                 snoop_state[entry] <= SNOOP_FREE;
               end
@@ -588,7 +592,7 @@ module snoop_filter
       if (walk_done && walk_entry == 3'(entry)) begin
         snoop_stores[entry] <= walk_stores;
       end
-      else if (probe_data_stage && probe_entry_data == 3'(entry)) begin
+      else if (probe_result_stage && probe_entry_result == 3'(entry)) begin
         snoop_stores[entry] <= probe_stores_open;
       end
       else begin
@@ -599,10 +603,12 @@ module snoop_filter
 
   // CREDITS
   // Credits owed start at the full count, so the ones of start-up go out once it is done.
+  // A credit earned in this cycle may leave at once, which keeps the filter miss within
+  // 6 cycles although its probe result is registered.
   logic [3:0] credits_owed;
   logic       credit_out;
 
-  assign credit_out = credits_enable & (credits_owed != 4'd0);
+  assign credit_out = credits_enable & ((credits_owed != 4'd0) | credit_at_once | probe_credit | credit_go);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

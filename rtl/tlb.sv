@@ -45,6 +45,7 @@ module tlb
   input  logic          rc_update,
   input  logic [7:0]    rc_update_set,
   input  logic [1:0]    rc_update_way,
+  input  logic [3:0]    rc_update_ways,     // one-hot, for the bypasses
   input  logic          rc_update_referenced,
   input  logic          rc_update_changed,
 
@@ -163,8 +164,8 @@ module tlb
       compare_clears = 4'b1111;
     end
     if (rc_update && rc_update_set == compare_set) begin
-      compare_referenced[rc_update_way] = rc_update_referenced;
-      compare_changed[rc_update_way] = rc_update_changed;
+      compare_referenced = rc_update_ways & {4{rc_update_referenced}};
+      compare_changed = rc_update_ways & {4{rc_update_changed}};
     end
   end
 
@@ -214,8 +215,8 @@ module tlb
         clears = 4'b1111;
       end
       if (rc_update && rc_update_set == set) begin
-        set_referenced[rc_update_way] = rc_update_referenced;
-        set_changed[rc_update_way] = rc_update_changed;
+        set_referenced = rc_update_ways & {4{rc_update_referenced}};
+        set_changed = rc_update_ways & {4{rc_update_changed}};
       end
       valid_candidates[low] <= valid[set] & ~clears;
       referenced_candidates[low] <= referenced[set] | set_referenced;
@@ -229,39 +230,39 @@ module tlb
 
   for (genvar way = 0; way < TLB_WAYS; way++) begin : g_way
     mem_256x64 u_tag (
-      .clk          (clk),
-      .ce           (macro_ce[way]),
-      .we           (macro_we[way]),
-      .addr         (macro_addr),
-      .wdata        (macro_tag),
-      .rdata        (tag_rdata[way]),
-      .bist_sel     (bist.sel),
-      .bist_ce      (bist.ce),
-      .bist_we      (bist.we),
-      .bist_addr    (bist.addr),
-      .bist_wdata   (bist.wdata),
-      .bist_compare (bist.compare),
-      .bist_expect  (bist.expected),
-      .bist_clear   (bist.clear),
-      .bist_fail    (bist_fail[way])
+      .clk              (clk),
+      .ce               (macro_ce[way]),
+      .we               (macro_we[way]),
+      .addr             (macro_addr),
+      .wdata            (macro_tag),
+      .rdata            (tag_rdata[way]),
+      .bist_sel         (bist.sel),
+      .bist_ce          (bist.ce),
+      .bist_we          (bist.we),
+      .bist_addr        (bist.addr),
+      .bist_write_pair  (bist.write_pair),
+      .bist_compare     (bist.compare),
+      .bist_expect_pair (bist.expect_pair),
+      .bist_clear       (bist.clear),
+      .bist_fail        (bist_fail[way])
     );
 
     mem_256x64 u_data (
-      .clk          (clk),
-      .ce           (macro_ce[way]),
-      .we           (macro_we[way]),
-      .addr         (macro_addr),
-      .wdata        (macro_data),
-      .rdata        (data_rdata[way]),
-      .bist_sel     (bist.sel),
-      .bist_ce      (bist.ce),
-      .bist_we      (bist.we),
-      .bist_addr    (bist.addr),
-      .bist_wdata   (bist.wdata),
-      .bist_compare (bist.compare),
-      .bist_expect  (bist.expected),
-      .bist_clear   (bist.clear),
-      .bist_fail    (bist_fail[TLB_WAYS + way])
+      .clk              (clk),
+      .ce               (macro_ce[way]),
+      .we               (macro_we[way]),
+      .addr             (macro_addr),
+      .wdata            (macro_data),
+      .rdata            (data_rdata[way]),
+      .bist_sel         (bist.sel),
+      .bist_ce          (bist.ce),
+      .bist_we          (bist.we),
+      .bist_addr        (bist.addr),
+      .bist_write_pair  (bist.write_pair),
+      .bist_compare     (bist.compare),
+      .bist_expect_pair (bist.expect_pair),
+      .bist_clear       (bist.clear),
+      .bist_fail        (bist_fail[TLB_WAYS + way])
     );
   end
 

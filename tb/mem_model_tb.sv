@@ -27,47 +27,47 @@ module mem_model_tb;
   logic        bist_ce = 1'b0;
   logic        bist_we = 1'b0;
   logic [7:0]  bist_addr = '0;
-  logic [63:0] bist_wdata = '0;
+  logic [1:0]  bist_write_pair = '0;
   logic        bist_compare = 1'b0;
-  logic [63:0] bist_expect = '0;
+  logic [1:0]  bist_expect_pair = '0;
   logic        bist_clear = 1'b1;
   logic        large_fail;
   logic        small_fail;
 
   mem_256x64 u_large (
-    .clk          (clk),
-    .ce           (ce),
-    .we           (we),
-    .addr         (addr),
-    .wdata        (wdata),
-    .rdata        (large_rdata),
-    .bist_sel     (bist_sel),
-    .bist_ce      (bist_ce),
-    .bist_we      (bist_we),
-    .bist_addr    (bist_addr),
-    .bist_wdata   (bist_wdata),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (large_fail)
+    .clk              (clk),
+    .ce               (ce),
+    .we               (we),
+    .addr             (addr),
+    .wdata            (wdata),
+    .rdata            (large_rdata),
+    .bist_sel         (bist_sel),
+    .bist_ce          (bist_ce),
+    .bist_we          (bist_we),
+    .bist_addr        (bist_addr),
+    .bist_write_pair  (bist_write_pair),
+    .bist_compare     (bist_compare),
+    .bist_expect_pair (bist_expect_pair),
+    .bist_clear       (bist_clear),
+    .bist_fail        (large_fail)
   );
 
   mem_32x46 u_small (
-    .clk          (clk),
-    .ce           (ce),
-    .we           (we),
-    .addr         (addr[4:0]),
-    .wdata        (wdata[45:0]),
-    .rdata        (small_rdata),
-    .bist_sel     (bist_sel),
-    .bist_ce      (bist_ce),
-    .bist_we      (bist_we),
-    .bist_addr    (bist_addr),
-    .bist_wdata   (bist_wdata),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (small_fail)
+    .clk              (clk),
+    .ce               (ce),
+    .we               (we),
+    .addr             (addr[4:0]),
+    .wdata            (wdata[45:0]),
+    .rdata            (small_rdata),
+    .bist_sel         (bist_sel),
+    .bist_ce          (bist_ce),
+    .bist_we          (bist_we),
+    .bist_addr        (bist_addr),
+    .bist_write_pair  (bist_write_pair),
+    .bist_compare     (bist_compare),
+    .bist_expect_pair (bist_expect_pair),
+    .bist_clear       (bist_clear),
+    .bist_fail        (small_fail)
   );
 
   // FOUR-STATE PROBE
@@ -114,29 +114,27 @@ module mem_model_tb;
   endtask
 
   // BIST OPERATIONS
-  // The bench lays out the bus as the controller does: data and compare one cycle after the
-  // operation, expected data one cycle later again.
+  // The bench lays out the bus as the controller does: the write pair with the operation,
+  // compare and expected pair one cycle later.
   logic        op_ce = 1'b0;
   logic        op_we = 1'b0;
   logic [7:0]  op_addr = '0;
-  logic [63:0] op_data = '0;
+  logic [1:0]  op_data = '0;
   logic        stage1_read = 1'b0;
-  logic [63:0] stage1_data = '0;
-  logic [63:0] stage2_expect = '0;
+  logic [1:0]  stage1_data = '0;
 
   always @(posedge clk) begin
     bist_ce <= op_ce;
     bist_we <= op_we;
     bist_addr <= op_addr;
+    bist_write_pair <= op_data;
     stage1_read <= op_ce & ~op_we;
     stage1_data <= op_data;
-    bist_wdata <= stage1_data;
     bist_compare <= stage1_read;
-    stage2_expect <= stage1_data;
-    bist_expect <= stage2_expect;
+    bist_expect_pair <= stage1_data;
   end
 
-  task automatic operation(input logic write, input logic [7:0] address, input logic [63:0] value);
+  task automatic operation(input logic write, input logic [7:0] address, input logic [1:0] value);
     @(negedge clk);
     op_ce = 1'b1;
     op_we = write;
@@ -156,11 +154,11 @@ module mem_model_tb;
   localparam int WORDS = 8;
 
   task automatic march(input bit check);
-    logic [63:0] zero;
-    logic [63:0] one;
+    logic [1:0] zero;
+    logic [1:0] one;
 
-    zero = 64'h0;
-    one = ~64'h0;
+    zero = 2'b00;
+    one = 2'b11;
     for (int word = 0; word < WORDS; word++) begin
       operation(1'b1, 8'(word), zero);
     end
@@ -228,7 +226,7 @@ module mem_model_tb;
     access(1'b0, 1'b0, 8'd0, 64'h0);
     @(negedge clk);
     bist_sel = 1'b1;
-    operation(1'b1, 8'd40, ~64'h0);
+    operation(1'b1, 8'd40, 2'b11);
     idle_bus(2);
     @(negedge clk);
     bist_sel = 1'b0;
@@ -238,6 +236,17 @@ module mem_model_tb;
       $display("ERROR address 40 reached the small macro: %h", small_rdata);
       errors++;
     end
+
+    // A pair written by BIST fills the word: bit 0 of the pair on the even bits
+    @(negedge clk);
+    bist_sel = 1'b1;
+    operation(1'b1, 8'd9, 2'b01);
+    idle_bus(2);
+    @(negedge clk);
+    bist_sel = 1'b0;
+    access(1'b1, 1'b0, 8'd9, 64'h0);
+    access(1'b0, 1'b0, 8'd0, 64'h0);
+    expect_data("pair 01 widened", 64'h5555_5555_5555_5555);
 
     // Check march: every macro must fail, and the flags stay set
     @(negedge clk);

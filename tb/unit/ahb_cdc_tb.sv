@@ -368,13 +368,15 @@ module ahb_cdc_tb;
     @(negedge clk);
     bist_fail = 1'b1;
     bist_fail_large = 17'h10005;
-    bist_fail_small = 16'h8001;
+    bist_fail_small = '0;
+    bist_fail_small[0] = 1'b1;
+    bist_fail_small[SMALL_MACROS-1] = 1'b1;
     bist_busy = 1'b0;
     bist_done = 1'b1;
     repeat (10) @(posedge hclk);
     expect_read(REG_BIST_STATUS, 32'h6);
     expect_read(REG_BIST_FAIL_LARGE, 32'h10005);
-    expect_read(REG_BIST_FAIL_SMALL, 32'h8001);
+    expect_read(REG_BIST_FAIL_SMALL, 32'(bist_fail_small));
 
     if (updates < 10) begin
       $display("ERROR too few copies: %0d", updates);

@@ -31,9 +31,9 @@ module mbist_ctrl_tb;
   logic                    bist_ce;
   logic                    bist_we;
   logic [7:0]              bist_addr;
-  logic [63:0]             bist_wdata;
+  logic [1:0]              bist_write_pair;
   logic                    bist_compare;
-  logic [63:0]             bist_expect;
+  logic [1:0]              bist_expect_pair;
   logic                    bist_clear;
   logic [LARGE_MACROS-1:0] collar_fail_large;
   logic [SMALL_MACROS-1:0] collar_fail_small;
@@ -63,48 +63,48 @@ module mbist_ctrl_tb;
     .bist_ce           (bist_ce),
     .bist_we           (bist_we),
     .bist_addr         (bist_addr),
-    .bist_wdata        (bist_wdata),
+    .bist_write_pair   (bist_write_pair),
     .bist_compare      (bist_compare),
-    .bist_expect       (bist_expect),
+    .bist_expect_pair  (bist_expect_pair),
     .bist_clear        (bist_clear),
     .collar_fail_large (collar_fail_large),
     .collar_fail_small (collar_fail_small)
   );
 
   mem_256x64 u_large (
-    .clk          (clk),
-    .ce           (1'b0),
-    .we           (1'b0),
-    .addr         (8'd0),
-    .wdata        (64'd0),
-    .rdata        (large_rdata),
-    .bist_sel     (bist_sel),
-    .bist_ce      (bist_ce),
-    .bist_we      (bist_we),
-    .bist_addr    (bist_addr),
-    .bist_wdata   (bist_wdata),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (large_fail)
+    .clk              (clk),
+    .ce               (1'b0),
+    .we               (1'b0),
+    .addr             (8'd0),
+    .wdata            (64'd0),
+    .rdata            (large_rdata),
+    .bist_sel         (bist_sel),
+    .bist_ce          (bist_ce),
+    .bist_we          (bist_we),
+    .bist_addr        (bist_addr),
+    .bist_write_pair  (bist_write_pair),
+    .bist_compare     (bist_compare),
+    .bist_expect_pair (bist_expect_pair),
+    .bist_clear       (bist_clear),
+    .bist_fail        (large_fail)
   );
 
   mem_32x46 u_small (
-    .clk          (clk),
-    .ce           (1'b0),
-    .we           (1'b0),
-    .addr         (5'd0),
-    .wdata        (46'd0),
-    .rdata        (small_rdata),
-    .bist_sel     (bist_sel),
-    .bist_ce      (bist_ce),
-    .bist_we      (bist_we),
-    .bist_addr    (bist_addr),
-    .bist_wdata   (bist_wdata),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (small_fail)
+    .clk              (clk),
+    .ce               (1'b0),
+    .we               (1'b0),
+    .addr             (5'd0),
+    .wdata            (46'd0),
+    .rdata            (small_rdata),
+    .bist_sel         (bist_sel),
+    .bist_ce          (bist_ce),
+    .bist_we          (bist_we),
+    .bist_addr        (bist_addr),
+    .bist_write_pair  (bist_write_pair),
+    .bist_compare     (bist_compare),
+    .bist_expect_pair (bist_expect_pair),
+    .bist_clear       (bist_clear),
+    .bist_fail        (small_fail)
   );
 
   // Count the operations that each macro sees

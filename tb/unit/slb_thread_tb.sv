@@ -24,6 +24,7 @@ module slb_thread_tb;
   logic          lookup_valid = 1'b0;
   logic [2:0]    lookup_thread = '0;
   logic [63:28]  lookup_ea = '0;
+  logic [SLB_EA_COPIES-1:0][63:28] lookup_ea_copies;
   logic          mgmt_valid = 1'b0;
   logic [1:0]    mgmt_op = '0;
   logic [2:0]    mgmt_thread = '0;
@@ -34,32 +35,34 @@ module slb_thread_tb;
   logic [3:0]    flags;
   logic [1:0]    bist_fail;
 
+  assign lookup_ea_copies = {SLB_EA_COPIES{lookup_ea}};
+
   slb_thread #(
     .THREAD (THREAD)
   ) dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_enable   (1'b0),
-    .lookup_valid  (lookup_valid),
-    .lookup_thread (lookup_thread),
-    .lookup_ea     (lookup_ea),
-    .mgmt_valid    (mgmt_valid),
-    .mgmt_op       (mgmt_op),
-    .mgmt_thread   (mgmt_thread),
-    .mgmt_data     (mgmt_data),
-    .clear_all     (clear_all),
-    .hit           (hit),
-    .vsid          (vsid),
-    .flags         (flags),
-    .bist_sel      (1'b0),
-    .bist_ce       (1'b0),
-    .bist_we       (1'b0),
-    .bist_addr     (8'd0),
-    .bist_wdata    (64'd0),
-    .bist_compare  (1'b0),
-    .bist_expect   (64'd0),
-    .bist_clear    (1'b1),
-    .bist_fail     (bist_fail)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_enable      (1'b0),
+    .lookup_valid     (lookup_valid),
+    .lookup_thread    (lookup_thread),
+    .lookup_ea        (lookup_ea_copies),
+    .mgmt_valid       (mgmt_valid),
+    .mgmt_op          (mgmt_op),
+    .mgmt_thread      (mgmt_thread),
+    .mgmt_data        (mgmt_data),
+    .clear_all        (clear_all),
+    .hit              (hit),
+    .vsid             (vsid),
+    .flags            (flags),
+    .bist_sel         (1'b0),
+    .bist_ce          (1'b0),
+    .bist_we          (1'b0),
+    .bist_addr        (8'd0),
+    .bist_write_pair  (2'b00),
+    .bist_compare     (1'b0),
+    .bist_expect_pair (2'b00),
+    .bist_clear       (1'b1),
+    .bist_fail        (bist_fail)
   );
 
   // REFERENCE MODEL
