@@ -489,11 +489,12 @@ Resets
 ``rst_n`` alone clears the ``clk`` side: SLB and TLB valid bits, reloads,
 queues, R/C stores and snoop state. Requests not yet answered get no response.
 The east partners share ``rst_n``, so during it the snoop sender's credit
-count goes to zero and L2 drops outstanding reads and acknowledgements. From
-the third ``clk`` edge after ``rst_n`` falls until it ends, ``req_ready``,
-``mgmt_ready``, ``rsp_valid``, ``l2_req_valid``, ``rc_valid`` and
-``snp_credit`` are low. The first two edges are taken by the reset
-synchronizer, and transfers in them count as cut by the reset. After it ends, the
+count goes to zero and L2 drops outstanding reads and acknowledgements.
+Counting the first rising edge after ``rst_n`` falls as edge 1, the reset
+synchronizer takes edges 1 and 2 and the output registers are cleared at
+edge 3. From edge 4 until ``rst_n`` ends, ``req_ready``, ``mgmt_ready``,
+``rsp_valid``, ``l2_req_valid``, ``rc_valid`` and ``snp_credit`` are sampled
+low. Transfers sampled at edges 1 to 3 count as cut by the reset. After it ends, the
 unit asks the ``hclk`` side for a copy of the registers (which keep their
 values), and clears the snoop filter. Once both are done (about 260 cycles),
 it raises ``req_ready`` and ``mgmt_ready`` and returns its 8 credits, one
