@@ -152,6 +152,23 @@ module hron_mmu
     .bist_fail_small (bist_fail_small_h)
   );
 
+  // BIST STATUS TO THE CROSSING
+  // Each synchronizer takes one register of its source domain, so busy and done are combined
+  // into registers here before they cross.
+  logic status_busy;
+  logic status_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      status_busy <= 1'b0;
+      status_done <= 1'b0;
+    end
+    else begin
+      status_busy <= bist_busy | mbist_busy;
+      status_done <= mbist_done & ~bist_busy;
+    end
+  end
+
   cfg_cdc u_cfg_cdc (
     .hclk              (hclk),
     .hresetn           (hrst_sync_n),
@@ -177,8 +194,8 @@ module hron_mmu
     .partition         (partition),
     .bist_request      (bist_request),
     .bist_check        (bist_check),
-    .bist_busy         (bist_busy | mbist_busy),
-    .bist_done         (mbist_done & ~bist_busy),
+    .bist_busy         (status_busy),
+    .bist_done         (status_done),
     .bist_fail         (mbist_fail),
     .bist_fail_large   (mbist_fail_large),
     .bist_fail_small   (mbist_fail_small)
