@@ -100,3 +100,31 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 0.4165]
 output_ns = [0.0, 0.4165]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func", "bist"]
+reason = "asynchronous pin resets, each brought into its domain by reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.config_request_h", "u_cfg_cdc.bist_request_h", "u_cfg_cdc.config_ack", "u_cfg_cdc.copy_needed", "u_cfg_cdc.bist_ack", "status_busy", "status_done"]
+reason = "requests and acknowledges of the four-phase handshakes, and the BIST status levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_table_base", "u_cfg_cdc.held_table_size", "u_cfg_cdc.held_partition", "u_cfg_cdc.held_bist_check"]
+reason = "held while the request is up and taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail", "u_mbist.fail_large", "u_mbist.fail_small"]
+reason = "stable before done rises and taken when the synchronized done rises"
