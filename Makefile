@@ -17,14 +17,16 @@ model:
 	bash model/murphi/run.sh
 
 # SIMULATION
+.PHONY: bench-four-state
+
 bench:
 	bash tests/run_bench.sh verilator
 
-bench-poppy:
-	bash tests/run_bench.sh poppy
+bench-four-state:
+	bash tests/run_bench.sh four-state
 
 xcheck:
-	bash tests/xcheck.sh
+	bash tests/xcheck.sh --self-test
 
 # SIGN-OFF
 early: $(BUILD)/$(TOP)/placed.def

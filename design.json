@@ -58,7 +58,17 @@
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=reset_clk",
+      "+test=reset_hclk",
+      "+test=snoop",
+      "+test=reload",
+      "+test=mgmt",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -32,8 +32,9 @@ First review
        R/C store to the PTEG queued or sent before it is acknowledged. The
        cycle-6 recheck turns a lookup whose entry was removed after cycle 5 into
        a miss.
-     - ``+test=snoop``, ``dr1_store_held``; ``+test=cases``, ``mc1``, ``mc2``,
-       ``mc3``; message model
+     - ``+test=snoop``, ``dr1_store_held``; ``+test=cases``,
+       ``mc1_store_queued_under_snoop``, ``mc2_snoop_around_cycle_six``,
+       ``mc3_credit_waits_for_ack``; message model
    * - DR-2
      - A snoop of a PTEG arrives one cycle after its engine handed the fill to
        the pipeline. The engine is no longer compared, no walk happens, the
@@ -42,7 +43,9 @@ First review
      - Engines stay comparable from the L2 read until the fill's valid bit is
        set and the last replay has answered. A stale mark suppresses the valid
        bit and forces a refetch.
-     - ``+test=snoop``, ``dr2_offset`` at offsets -4 to +10 from the last beat
+     - ``+test=snoop``, ``dr2_offset`` at offsets -4 to +10 from the last
+       beat; ``+test=cases``, ``mc4_stale_mark``,
+       ``mc9_stale_after_invalidate_all``
    * - DR-3
      - The filter and group-tag macros have no write mask. Two fills into one
        set or one filter vector in consecutive slots: the second reads the word
@@ -51,7 +54,8 @@ First review
      - Read, merge and write on both macros, forwarding of the merged word to a
        later update, probes and walks of an open word wait, misses to one page
        merge onto one engine.
-     - ``+test=snoop``, ``dr3_pair``; pipeline model (forward variant)
+     - ``+test=snoop`` and ``+test=cases``, ``dr3_pair``; pipeline model
+       (forward variant)
    * - DR-4
      - Four engines are busy and a fifth miss reaches cycle 6 with six lookups
        behind it, so the request is dropped, or a fault loops through replays.
@@ -66,7 +70,8 @@ First review
      - high
      - No fill slot during the sweep, engines in flight at invalidate all are
        marked stale, probes wait.
-     - ``+test=reset_clk``, DR-5 section; ``+test=reload``,
+     - ``+test=reset_clk``, DR-5 section of ``test_reset_clk``;
+       ``+test=reload`` and ``+test=cases``,
        ``invalidate_all_with_landing_reloads``; pipeline model (sweep variant)
    * - DR-6
      - BIST started during traffic overwrites every macro while the valid flops
@@ -84,7 +89,8 @@ First review
      - The east partners share ``rst_n`` (integration notes). Four-phase
        handshake started only by a write or the ``clk`` side's request, data
        from a holding register without reset.
-     - ``+test=reset_clk``; ``+test=reset_hclk``
+     - ``+test=reset_clk``, ``test_reset_clk``; ``+test=reset_hclk``,
+       ``test_reset_hclk``
    * - DR-8
      - The table base moves from A to B with entries of A valid. A snoop of
        table A falls outside the new range and the entry survives a switch back.
@@ -120,7 +126,8 @@ First review
      - high
      - Own models in ``sim/`` that replace the word and give unknown read data
        after a cycle without a read, for RTL and netlist runs.
-     - ``tb/mem_model_tb.sv`` (fails on the kit's model); ``+test=bist``
+     - ``tb/mem_model_tb.sv`` (fails on the kit's model); ``+test=bist``,
+       ``test_bist``
    * - DR-13
      - Gated registers with a synchronous reset outside the gate's enable never
        see an edge during reset.
@@ -148,7 +155,8 @@ Second review
      - high
      - Queued R/C stores are sent, each writing only its byte, and the credit
        follows their acknowledgement (as in DR-1).
-     - ``+test=cases``, ``mc1``; message model (cancel variant)
+     - ``+test=cases``, ``mc1_store_queued_under_snoop``; message model
+       (cancel variant)
    * - DR-15
      - A fill's filter and group-tag writes complete, but its valid bit is set
        many cycles later behind replays. A snoop in between is not compared
@@ -158,7 +166,9 @@ Second review
      - Engines are compared with snoops until the valid bit is set and the
        last replay has answered. A match leaves no valid entry and refetches
        before later replays are answered.
-     - ``+test=snoop``, ``dr2_offset``; ``+test=cases``, ``mc4``, ``mc9``
+     - ``+test=snoop``, ``dr2_offset`` (first gap) and
+       ``dr15_snoop_during_replays`` (second gap); ``+test=cases``,
+       ``mc4_stale_mark``, ``mc9_stale_after_invalidate_all``
    * - DR-16
      - A fill overwrites the victim's group tag while the victim is still
        valid, so a snoop of the victim's group finds the new tag and leaves the
@@ -166,7 +176,7 @@ Second review
      - high
      - The fill clears the victim's valid bit first and reserves the way until
        it sets the bit or is abandoned.
-     - ``+test=cases``, replacement of a valid entry under a snoop
+     - ``+test=cases``, ``dr16_victim_under_snoop``
    * - DR-17
      - Two units each hold a snoop credit until their own R/C store to the
        group is acknowledged, while L2 acknowledges only after both credits
@@ -175,7 +185,7 @@ Second review
      - L2 acknowledges an R/C store once it is ordered and never waits for a
        snoop credit (interface note and integration notes).
      - Message model with two units (l2-credit variant fails); ``+test=cases``,
-       ``mc6``
+       ``mc6_acks_without_credits``
    * - DR-18
      - Six store lookups in flight hit six clean pages while ``rc_ready`` is
        low and the R/C queue has one free entry. Five updates have nowhere to
@@ -183,7 +193,7 @@ Second review
      - high
      - A request is accepted only while the R/C queue also has a free entry for
        every lookup in flight. The queue has 8 entries.
-     - ``+test=cases``, R/C queue full
+     - ``+test=cases``, ``dr18_rc_queue_full``
    * - DR-19
      - Filter bits are set by fills and cleared only by sweeps, so after some
        milliseconds most are set and each snoop walks most of the TLB, removing
@@ -193,5 +203,5 @@ Second review
        fold of the bits above, and a walk clears its bit when no valid entry
        with that vector index remains in its sets and no fill into them is
        open (the last condition from MC-10 of the pipeline model).
-     - ``+test=cases``, unrelated entries survive a snoop; pipeline model
-       (bit-clear variant)
+     - ``+test=cases``, ``dr19_filter_stays_precise``; ``+test=snoop``,
+       ``mc10_walk_under_fill``; pipeline model (bit-clear variant)

@@ -97,7 +97,9 @@ module reload_engine
 
   // PTEG INDEX
   // The primary index is registered, so the snoop compare starts from flops. It follows the
-  // table size while the engine waits to read, because a table change makes every engine refetch.
+  // table size in every step that leads to a read, because a table change makes every engine
+  // refetch, and a refetch must not start from an index of the old size. Replays still in flight
+  // keep the index they were answered with, since their R/C stores address the old table.
   logic [38:0]                start_hash;
   logic [38:0]                vpn_hash;
   logic [PTEG_INDEX_BITS-1:0] primary_index;
@@ -226,7 +228,7 @@ module reload_engine
       vpn <= start_vpn;
       primary_index <= start_hash[PTEG_INDEX_BITS-1:0] & mask;
     end
-    else if (state == REQUEST) begin
+    else if (state == REQUEST || state == DECIDE || (state == RESULT && stale && !replays_in_flight)) begin
       primary_index <= vpn_hash[PTEG_INDEX_BITS-1:0] & mask;
     end
     if (state == DATA && beat && better) begin

@@ -85,6 +85,22 @@ module ahb_master
     end
   end
 
+  // Puts an address phase on the bus at once, so that the next edge samples
+  // it. Used just after hresetn rises, while the bus is otherwise idle.
+  task automatic present_now(ref ahb_op_t op);
+    int first = submitted;
+    submitted++;
+    address_valid = 1;
+    address_op = op;
+    ahb_hsel = !op.unselected;
+    ahb_htrans = 2'b10;
+    ahb_haddr = op.addr;
+    ahb_hwrite = op.write;
+    ahb_hsize = op.size;
+    while (finished.size() < submitted) @(posedge hclk);
+    op = finished[first];
+  endtask
+
   task automatic run(ref ahb_op_t ops[$]);
     int first = submitted;
     foreach (ops[index]) queue.push_back(ops[index]);

@@ -157,6 +157,7 @@
       end
     join
     print_figure("bist_cycles", bist_cycles);
+    if (bist_cycles > 20000) fail($sformatf("memory BIST took %0d clk cycles, the limit is 20000", bist_cycles));
     wait_quiet();
     wait_snoops();
     reload_and_expect_refetch("first access after BIST");
@@ -187,11 +188,13 @@
     wait_snoops();
     reload_and_expect_refetch("access after BIST in mid-workload");
 
-    // Every macro must fail with the check bit
+    // Every macro must fail with the check bit, and a new start clears the flags
     run_bist(1, ignored);
     ahb_write(REG_BIST_CONTROL, 32'h0);
     ahb_expect(REG_BIST_CONTROL, 32'h0, "BIST_CONTROL cleared");
     reload_and_expect_refetch("access after the BIST check run");
+    run_bist(0, ignored);
+    reload_and_expect_refetch("access after a BIST run that follows the check run");
   endtask
 
   // RESET OF THE CLK DOMAIN ALONE
@@ -338,7 +341,22 @@
     wait_quiet();
   endtask
 
+  // One AHB access offered at once, outside the master's own timing.
+  task automatic first_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] data,
+                              output bit error);
+    ahb_op_t op;
+    op.write = write;
+    op.addr = addr;
+    op.size = 3'd2;
+    op.wdata = wdata;
+    op.unselected = 0;
+    u_ahb.present_now(op);
+    data = op.rdata;
+    error = op.error;
+  endtask
+
   task automatic test_reset_hclk();
+    int held_before;
     int accepted_before;
     logic [31:0] data;
     bit error;
@@ -354,8 +372,27 @@
     ahb_write(REG_PARTITION, {24'b0, table_cfg.partition + 8'd1});
     accepted_before = u_scoreboard.accepted_count;
     pulse_hclk_reset(5);
-    u_ahb.read(REG_ID, data, error);
+    first_access(0, REG_ID, 0, data, error);
     if (error || data != ID_VALUE) fail($sformatf("first AHB access after hresetn: %h, error %b", data, error));
+    held_before = u_scoreboard.held_accesses;
+
+    // Accesses zero to four edges after hresetn, over the end of the synchronized reset
+    for (int delay = 0; delay <= 4; delay++) begin
+      pulse_hclk_reset(4);
+      repeat (delay) @(posedge hclk);
+      #(hclk_ns * 0.25);
+      first_access(1, REG_PARTITION, 32'(8'h40 + delay), data, error);
+      if (error) fail($sformatf("AHB write %0d edges after hresetn got ERROR", delay));
+      ahb_expect(REG_PARTITION, 32'(8'h40 + delay), $sformatf("PARTITION written %0d edges after hresetn", delay));
+      pulse_hclk_reset(4);
+      repeat (delay) @(posedge hclk);
+      #(hclk_ns * 0.25);
+      first_access(0, REG_ID, 0, data, error);
+      if (error || data != ID_VALUE)
+        fail($sformatf("AHB read %0d edges after hresetn: %h, error %b", delay, data, error));
+    end
+    note($sformatf("%0d AHB accesses held over the end of hresetn", u_scoreboard.held_accesses - held_before));
+    if (u_scoreboard.held_accesses == held_before) fail("no AHB access was held over the end of hresetn");
     ahb_expect(REG_TABLE_BASE_LO, 0, "TABLE_BASE_LO after hresetn");
     ahb_expect(REG_TABLE_BASE_HI, 0, "TABLE_BASE_HI after hresetn");
     ahb_expect(REG_TABLE_SIZE, 0, "TABLE_SIZE after hresetn");
@@ -597,6 +634,118 @@
     expect_refetch(page, start, "foreign snoop of the group");
   endtask
 
+  // Segment of the same thread whose VSID differs from another's in the given bits.
+  function automatic int sibling_segment(int segment, int index, logic [45:0] vsid_flip);
+    int sibling = add_segment(segments[segment].thread, index, 0, 0, 0, 0);
+    segments[sibling].entry.vsid = segments[segment].entry.vsid ^ vsid_flip;
+    return sibling;
+  endfunction
+
+  // Every translation returned for the page to a request accepted after a time
+  // must come from the PTE as it is now.
+  task automatic expect_current_after(int page, realtime since, string what);
+    foreach (u_scoreboard.responses[index]) begin
+      if (u_scoreboard.responses[index].request.ea[63:12] != pages[page].ea[63:12]) continue;
+      if (u_scoreboard.responses[index].request.accepted <= since) continue;
+      if (u_scoreboard.responses[index].outcome.fault == FAULT_NONE
+          && u_scoreboard.responses[index].outcome.ra[55:12] != pages[page].pte[107:64])
+        fail($sformatf("%s: request accepted at %0t got the removed RA %h", what,
+                       u_scoreboard.responses[index].request.accepted, u_scoreboard.responses[index].outcome.ra));
+    end
+  endtask
+
+  task automatic l2_in_order(bit on);
+    u_l2.in_order = on;
+    u_l2.latency_min = on ? 0 : 4;
+    u_l2.latency_max = on ? 0 : 20;
+  endtask
+
+  // MC-10: X1 and Y1 share one filter bit. The walk of a snoop to X runs while
+  // Y1 fills, and must leave the bit set, so that a snoop to Y still removes Y1.
+  task automatic mc10_walk_under_fill(int segment, int offset, bit neighbour_set);
+    int x_segment = sibling_segment(segment, 22, 46'(random64()));
+    int y_segment = sibling_segment(x_segment, 23, (46'd1 << 11) ^ (46'd1 << 43) ^ (neighbour_set ? 46'd1 << 40 : 46'd0));
+    logic [27:0] page_number = 28'(random32());
+    int x_page;
+    int y_page;
+    int release_edge = 6;
+    int snoop_edge = release_edge + 3 + offset;
+    realtime start;
+    string what = $sformatf("MC-10 with the snoop of X %0d cycles from the last beat of Y1", offset);
+    load_segment(x_segment);
+    load_segment(y_segment);
+    x_page = add_page_at(x_segment, page_ea(x_segment, page_number), 2'b10, 0, 1, 1, 0, 0);
+    y_page = add_page_at(y_segment, page_ea(y_segment, page_number), 2'b10, 0, 1, 1, 0, 0);
+    if (x_page < 0 || y_page < 0) begin
+      fail("MC-10: no free slot for the pair");
+      return;
+    end
+    if (tlb_set(pages[x_page].vpn) / 4 != tlb_set(pages[y_page].vpn) / 4
+        || (tlb_set(pages[x_page].vpn) != tlb_set(pages[y_page].vpn)) != neighbour_set
+        || filter_vector(table_cfg, pages[x_page].group) != filter_vector(table_cfg, pages[y_page].group)
+        || pages[x_page].group == pages[y_page].group)
+      fail("MC-10: bench built the pair wrongly");
+
+    // X1 in the TLB, then Y1 fills while the walk for X runs
+    issue(x_page, LOAD);
+    wait_quiet();
+    u_l2.hold_data = 1;
+    l2_in_order(1);
+    start = $realtime;
+    issue(y_page, LOAD);
+    wait_reads(pages[y_page].group, start, 1);
+    for (int edge_number = 0; edge_number <= release_edge + 20; edge_number++) begin
+      at_negedge();
+      if (edge_number == release_edge) u_l2.hold_data = 0;
+      if (edge_number == snoop_edge) rewrite_page(x_page);
+    end
+    wait_snoops();
+    l2_in_order(0);
+    wait_quiet();
+
+    // A snoop of Y must remove Y1
+    rewrite_page(y_page);
+    wait_snoops();
+    start = $realtime;
+    issue(y_page, LOAD);
+    wait_quiet();
+    expect_refetch(y_page, start, what);
+  endtask
+
+  // DR-15, second gap: the fill has set the valid bit but lookups still wait
+  // for replays from the engine. Lookups accepted after the credit must get
+  // the new contents.
+  task automatic dr15_snoop_during_replays(int segment, int offset);
+    int page = add_page(segment, 2'b10, 0, 1, 1);
+    int other = add_page(segment, 2'b10, 0, 1, 1);
+    int release_edge = 6;
+    int snoop_edge = release_edge + 3 + offset;
+    realtime start;
+    realtime snoop_time;
+    string what = $sformatf("DR-15 snoop %0d cycles after the last beat, during replays", offset);
+    u_l2.hold_data = 1;
+    l2_in_order(1);
+    start = $realtime;
+    repeat (6) issue(page, LOAD);
+    issue(other, LOAD);
+    wait_reads(pages[page].group, start, 1);
+    wait_reads(pages[other].group, start, 1);
+    for (int edge_number = 0; edge_number <= release_edge + 30; edge_number++) begin
+      at_negedge();
+      if (edge_number == release_edge) u_l2.hold_data = 0;
+      if (edge_number == snoop_edge) begin
+        rewrite_page(page);
+        snoop_time = $realtime;
+      end
+      if (edge_number > snoop_edge && edge_number <= snoop_edge + 20) issue(page, LOAD);
+    end
+    wait_snoops();
+    l2_in_order(0);
+    wait_quiet();
+    expect_current_after(page, u_snoops.last_credit, what);
+    expect_refetch(page, snoop_time, what);
+  endtask
+
   task automatic test_snoop();
     watchdog_cycles = 40000;
     standard_setup(1, thread_count(4), 1, 2);
@@ -607,6 +756,8 @@
     dr3_pair(1, 0);
     snoops_without_effect(2 % segments.size());
     dr8_table_switch(0);
+    for (int offset = -10; offset <= 4; offset++) mc10_walk_under_fill(0, offset, offset % 2 != 0);
+    for (int offset = 0; offset <= 12; offset++) dr15_snoop_during_replays(offset % 2, offset);
   endtask
 
   // RELOADS
@@ -669,14 +820,26 @@
     realtime start;
     logic [48:0] secondary_group;
     watchdog_cycles = 40000;
-    standard_setup(1, thread_count(5), 1, 2);
+    standard_setup(1, thread_count(5), THREADS < 5 ? 2 : 1, 2);
     warm_all();
 
-    // DR-4: five threads miss behind an L2 that takes nothing for 200 cycles
+    // DR-4: five misses to distinct groups, from every thread up to five, behind an L2 that takes
+    // nothing for 200 cycles
     for (int number = 0; number < 5; number++) begin
-      int segment = number % segments.size();
-      if (number == 3) batch.push_back(add_unmapped_page(segment));
-      else batch.push_back(add_page(segment, 2'b10, 0, 0, 0));
+      int per_thread = THREADS < 5 ? 2 : 1;
+      int segment = (number % thread_count(5)) * per_thread + number / thread_count(5);
+      int page;
+      bit distinct;
+      do begin
+        page = (number == 3) ? add_unmapped_page(segment) : add_page(segment, 2'b10, 0, 0, 0);
+        distinct = 1;
+        foreach (batch[index]) begin
+          if (pages[batch[index]].group == pages[page].group
+              || filter_vector(table_cfg, pages[batch[index]].group) == filter_vector(table_cfg, pages[page].group))
+            distinct = 0;
+        end
+      end while (!distinct);
+      batch.push_back(page);
     end
     fault_page = batch[3];
     error_page = batch[4];
@@ -766,7 +929,8 @@
       for (int no_execute = 0; no_execute < 2; no_execute++) begin
         int page = add_page(segment, 2'(pp), no_execute, 1, 1);
         int other = add_page(no_execute_segment, 2'(pp), no_execute, 1, 1);
-        logic [4:0] kinds[6] = '{LOAD, STORE, FETCH, LOAD | PROBLEM, STORE | PROBLEM, FETCH | PROBLEM};
+        logic [4:0] kinds[8] = '{LOAD, STORE, FETCH, LOAD | PROBLEM, STORE | PROBLEM, FETCH | PROBLEM, STORE | FETCH,
+                                 STORE | FETCH | PROBLEM};
         foreach (kinds[kind]) begin
           issue(page, kinds[kind]);
           issue(other, kinds[kind]);
@@ -774,6 +938,23 @@
       end
     end
     wait_quiet();
+
+    // Page fault ahead of no-execute, machine check ahead of no-execute and protection
+    begin
+      int unmapped = add_unmapped_page(no_execute_segment);
+      int failing = add_page(no_execute_segment, 2'b00, 1, 0, 0);
+      realtime start;
+      outcome_t outcome;
+      issue(unmapped, FETCH);
+      issue(unmapped, STORE | FETCH | PROBLEM);
+      wait_quiet();
+      start = $realtime;
+      u_l2.error_group[pages[failing].group] = 1;
+      issue(failing, STORE | FETCH | PROBLEM);
+      wait_quiet();
+      if (!u_scoreboard.last_response(pages[failing].ea[63:12], start, outcome) || outcome.fault != FAULT_MACHINE_CHECK)
+        fail($sformatf("fetch in a no-execute segment with l2_rsp_err: fault %0d, expected a machine check", outcome.fault));
+    end
   endtask
 
   task automatic test_mgmt();
@@ -968,12 +1149,12 @@
     int choice = random_range(0, 999);
     int page = random_range(0, pages.size() - 1);
     if (choice < 600) begin
-      logic [4:0] kinds[8] = '{LOAD, STORE, FETCH, LOAD | PROBLEM, STORE | PROBLEM, FETCH | PROBLEM, LOAD | NO_RC,
-                               STORE | NO_RC};
+      logic [4:0] kinds[9] = '{LOAD, STORE, FETCH, LOAD | PROBLEM, STORE | PROBLEM, FETCH | PROBLEM, LOAD | NO_RC,
+                               STORE | NO_RC, STORE | FETCH};
       repeat (random_range(1, 3)) begin
         if (chance(3)) issue_raw(random_range(0, 7), random64(), REAL | 5'(random32()));
         else if (chance(3)) issue_raw(random_range(0, 7), random64(), LOAD);
-        else issue(random_range(0, pages.size() - 1), kinds[random_range(0, 7)]);
+        else issue(random_range(0, pages.size() - 1), kinds[random_range(0, 8)]);
       end
     end
     else if (choice < 650) begin
@@ -1248,6 +1429,198 @@
     snoop_at_last_beat(page, 0, "MC-9");
   endtask
 
+  // DR-16: a fill replaces a valid entry of group GA while a snoop of GA
+  // arrives. Every way of the set holds a page of GA, so the victim is one of
+  // them; with abandon the fill is also snooped, so that it gives up its way.
+  task automatic dr16_victim_under_snoop(int segment, int offset, bit abandon);
+    int first_segment = sibling_segment(segment, 24, 46'(random64()));
+    int filler_segment = sibling_segment(first_segment, 28, (46'd1 << 4) ^ (46'd1 << 12));
+    logic [27:0] page_number = 28'(random32());
+    int victims[$];
+    int filler;
+    int release_edge = 6;
+    int snoop_edge = release_edge + 3 + offset;
+    realtime start;
+    string what = $sformatf("DR-16 snoop of the victim's group %0d cycles from the last beat%s", offset,
+                            abandon ? ", fill snooped too" : "");
+    for (int way = 0; way < 4; way++) begin
+      int victim_segment = way == 0 ? first_segment : sibling_segment(first_segment, 24 + way, 46'(way));
+      int victim;
+      load_segment(victim_segment);
+      victim = add_page_at(victim_segment, page_ea(victim_segment, page_number ^ 28'(way)), 2'b10, 0, 1, 1, 0, 0);
+      if (victim < 0) begin
+        fail("DR-16: no free slot in the victims' group");
+        return;
+      end
+      victims.push_back(victim);
+    end
+    load_segment(filler_segment);
+    filler = add_page_at(filler_segment, page_ea(filler_segment, page_number), 2'b10, 0, 1, 1, 0, 0);
+    foreach (victims[way]) begin
+      if (pages[victims[way]].group != pages[victims[0]].group || tlb_set(pages[victims[way]].vpn) != tlb_set(pages[filler].vpn))
+        fail("DR-16: bench built the set wrongly");
+    end
+    if (pages[filler].group == pages[victims[0]].group) fail("DR-16: bench built the set wrongly");
+
+    // Four ways of one set, all from GA
+    mgmt(OP_TLB_INVALIDATE_ALL, 0, '0);
+    foreach (victims[way]) issue(victims[way], LOAD);
+    wait_quiet();
+
+    // Software rewrites GA, and the snoop meets the fill that takes a way
+    foreach (victims[way]) rewrite_page(victims[way], 0);
+    u_l2.hold_data = 1;
+    l2_in_order(1);
+    start = $realtime;
+    issue(filler, LOAD);
+    wait_reads(pages[filler].group, start, 1);
+    for (int edge_number = 0; edge_number <= release_edge + 20; edge_number++) begin
+      at_negedge();
+      if (edge_number == release_edge) u_l2.hold_data = 0;
+      if (edge_number == snoop_edge) begin
+        snoop({pages[victims[0]].group, 7'b0}, 0, 0);
+        if (abandon) rewrite_page(filler);
+      end
+    end
+    wait_snoops();
+    l2_in_order(0);
+    wait_quiet();
+
+    // No page of GA may hit its old entry
+    foreach (victims[way]) begin
+      start = $realtime;
+      issue(victims[way], LOAD);
+      wait_quiet();
+      expect_refetch(victims[way], start, $sformatf("%s, way %0d", what, way));
+    end
+  endtask
+
+  // DR-18: stores hit clean pages while rc_ready is low. The R/C queue fills,
+  // requests must stall, and every C bit of a returned store must reach memory.
+  task automatic dr18_rc_queue_full();
+    int batch[$];
+    int stalled = 0;
+    int translated = 0;
+    realtime start;
+    for (int number = 0; number < 15; number++) batch.push_back(add_page(number % 2, 2'b10, 0, 1, 0));
+    foreach (batch[index]) issue(batch[index], LOAD);
+    wait_quiet();
+
+    u_l2.rc_hold = 1;
+    start = $realtime;
+    foreach (batch[index]) issue(batch[index], STORE);
+    repeat (300) begin
+      @(posedge clk);
+      if (req_valid && !req_ready) stalled++;
+    end
+    foreach (u_scoreboard.responses[index]) begin
+      if (u_scoreboard.responses[index].request.accepted >= start && u_scoreboard.responses[index].outcome.fault == FAULT_NONE)
+        translated++;
+    end
+    note($sformatf("DR-18: %0d store translations returned and %0d stalled cycles with rc_ready low", translated,
+                   stalled));
+    if (stalled == 0) fail("DR-18: requests never stalled while the R/C queue was full");
+    if (translated < 7) fail($sformatf("DR-18: only %0d store translations returned with rc_ready low", translated));
+    u_l2.rc_hold = 0;
+    wait_quiet();
+
+    foreach (batch[index]) begin
+      int page = batch[index];
+      int store = store_index_to(page, start);
+      if (store < 0 || !rc_stores[store].strobes[6])
+        fail($sformatf("DR-18: no R/C store with C for the store to page %0d", index));
+      if (!changed_in_memory(page)) fail($sformatf("DR-18: C clear in memory for the store to page %0d", index));
+    end
+  endtask
+
+  // Cycles from the edge that takes a lone snoop to the edge that loads its
+  // credit pulse, counted like the hit latency.
+  task automatic lone_snoop(logic [55:0] addr, output int latency);
+    snoop(addr, 0, 1);
+    wait_snoops();
+    latency = int'((u_snoops.last_credit - u_snoops.last_sent) / period_ns + 0.5) - 1;
+  endtask
+
+  // DR-19: a snoop of G leaves entries of other filter vectors alone, and after
+  // many fills and snoops of one vector a snoop that finds no entry there is
+  // credited as fast as before.
+  task automatic dr19_filter_stays_precise(int segment);
+    int resident[$];
+    int batch[$];
+    int snooped;
+    int latency;
+    int round_segment;
+    logic [10:0] vector;
+    logic [27:0] page_number;
+    logic [48:0] empty_group;
+    realtime start;
+    bit vector_used[logic [10:0]];
+
+    // Other vectors keep their entries
+    for (int number = 0; number < 12; number++) batch.push_back(add_page(number % 2, 2'b10, 0, 1, 1));
+    foreach (batch[index]) issue(batch[index], LOAD);
+    wait_quiet();
+    start = $realtime;
+    foreach (batch[index]) issue(batch[index], LOAD);
+    wait_quiet();
+    foreach (batch[index]) if (reads_of(pages[batch[index]].group, start) == 0) resident.push_back(batch[index]);
+    snooped = batch[0];
+    rewrite_page(snooped);
+    wait_snoops();
+    start = $realtime;
+    foreach (resident[index]) begin
+      if (filter_vector(table_cfg, pages[resident[index]].group) == filter_vector(table_cfg, pages[snooped].group)) continue;
+      issue(resident[index], LOAD);
+    end
+    wait_quiet();
+    foreach (resident[index]) begin
+      if (filter_vector(table_cfg, pages[resident[index]].group) == filter_vector(table_cfg, pages[snooped].group)) continue;
+      expect_no_read(resident[index], start, "DR-19 entry of another filter vector after a snoop");
+    end
+    if (resident.size() < 6) fail($sformatf("DR-19: only %0d of 12 pages stayed in the TLB", resident.size()));
+
+    // A vector that no page uses
+    foreach (pages[page]) begin
+      vector_used[filter_vector(table_cfg, group_address(table_cfg, group_hash(pages[page].vpn, 0)))] = 1;
+      vector_used[filter_vector(table_cfg, group_address(table_cfg, group_hash(pages[page].vpn, 1)))] = 1;
+    end
+    round_segment = sibling_segment(segment, 29, 46'(random64()));
+    load_segment(round_segment);
+    do begin
+      page_number = 28'(random32());
+      vector = filter_vector(table_cfg, group_address(table_cfg, group_hash(
+                 make_vpn(segments[round_segment].entry, page_ea(round_segment, page_number)), 0)));
+    end while (vector_used.exists(vector));
+    lone_snoop({group_address(table_cfg, group_hash(make_vpn(segments[round_segment].entry,
+                page_ea(round_segment, page_number)), 0)) ^ 49'h800, 7'b0}, latency);
+    if (latency > 8) fail($sformatf("DR-19: snoop of an empty vector credited after %0d cycles", latency));
+
+    // Pages of that vector in sixteen sets are filled and snooped again and again
+    batch.delete();
+    for (int number = 0; number < 6; number++) begin
+      int page = add_page_at(round_segment, page_ea(round_segment, page_number ^ (28'(number) << 12)), 2'b10, 0, 1, 1,
+                             0, 0);
+      if (page < 0 || filter_vector(table_cfg, pages[page].group) != vector) fail("DR-19: bench built the pages wrongly");
+      else batch.push_back(page);
+    end
+    empty_group = pages[batch[0]].group ^ 49'h800;
+    for (int round = 0; round < 8; round++) begin
+      if (round % 2 == 0) foreach (batch[index]) issue(batch[index], LOAD);
+      else issue(batch[round % batch.size()], LOAD);
+      wait_quiet();
+      rewrite_page(batch[round % batch.size()]);
+      wait_snoops();
+    end
+
+    // The vector is empty again, so snoops of it are fast
+    for (int round = 0; round < 4; round++) begin
+      lone_snoop({round % 2 == 0 ? empty_group : pages[batch[0]].group, 7'b0}, latency);
+      if (latency > 8)
+        fail($sformatf("DR-19: snoop credited after %0d cycles once its vector held no entry after fills and snoops",
+                       latency));
+    end
+  endtask
+
   // CORNER CASES
   task automatic test_cases();
     int segment;
@@ -1269,6 +1642,9 @@
     dr3_pair(1, 0);
     invalidate_all_with_landing_reloads();
     mc9_stale_after_invalidate_all();
+    for (int offset = -2; offset <= 8; offset++) dr16_victim_under_snoop(0, offset, offset % 2 != 0);
+    dr18_rc_queue_full();
+    dr19_filter_stays_precise(1 % segments.size());
 
     // Largest table: pages in its last and first groups
     clear_pages();

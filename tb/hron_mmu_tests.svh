@@ -356,7 +356,12 @@
     // done may still hold the previous run's value until busy is seen
     for (int poll = 0; poll < 20000; poll++) begin
       ahb_read(REG_BIST_STATUS, status);
-      if (status[0]) busy_seen = 1;
+      if (status[0] && !busy_seen) begin
+        busy_seen = 1;
+        if (status[2:1] != 2'b00) fail($sformatf("BIST_STATUS %b when busy is first seen, done and fail not cleared", status));
+        ahb_expect(REG_BIST_FAIL_LARGE, 32'h0, "BIST_FAIL_LARGE once busy is seen");
+        ahb_expect(REG_BIST_FAIL_SMALL, 32'h0, "BIST_FAIL_SMALL once busy is seen");
+      end
       if (busy_seen && status[1] && !status[0]) break;
       if (cycle - start_cycle > 30000) break;
     end

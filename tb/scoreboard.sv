@@ -403,7 +403,7 @@ module scoreboard
       if (trace_clk) $display("RESET %0t edge %0d req_ready %b mgmt_ready %b rsp_valid %b l2_req_valid %b rc_valid %b snp_credit %b",
                               $realtime, rst_low_edges, req_ready, mgmt_ready, rsp_valid, l2_req_valid, rc_valid, snp_credit);
       if (rst_low_edges == 1) clk_reset_begins();
-      // Two synchronizer edges and the output register
+      // Two synchronizer edges and the output registers, then every output low
       if (rst_low_edges >= 4) begin
         if (req_ready !== 1'b0 || mgmt_ready !== 1'b0 || rsp_valid !== 1'b0 || l2_req_valid !== 1'b0
             || rc_valid !== 1'b0 || snp_credit !== 1'b0)
@@ -534,11 +534,15 @@ module scoreboard
   logic phase_write;
   logic [2:0] phase_size;
   int phase_edges = 0;
+  bit phase_may_wait = 0;
   int hreset_low_edges = 0;
+  int hreset_high_edges = 0;
+  int held_accesses = 0;
 
   always @(posedge hclk) begin
     if (!hresetn) begin
       hreset_low_edges++;
+      hreset_high_edges = 0;
       data_phase = 0;
       if (hreset_low_edges >= 4 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         fail("AHB slave not idle and OKAY during hresetn");
@@ -549,6 +553,7 @@ module scoreboard
     end
     else begin
       hreset_low_edges = 0;
+      hreset_high_edges++;
       monitor_ahb();
     end
   end
@@ -572,6 +577,10 @@ module scoreboard
           fail($sformatf("AHB access of size %0d to %h: second response cycle not ERROR with hreadyout high",
                          phase_size, phase_addr));
       end
+      // Wait states only for an address phase in the first three edges after hresetn, ended by the fifth
+      else if (!ahb_hreadyout && !ahb_hresp && phase_may_wait && hreset_high_edges <= 4) begin
+        if (phase_edges == 1) held_accesses++;
+      end
       else begin
         if (!ahb_hreadyout || ahb_hresp)
           fail($sformatf("AHB word access to %h: hreadyout %b hresp %b, expected no wait state and OKAY",
@@ -587,6 +596,7 @@ module scoreboard
       phase_addr = ahb_haddr;
       phase_write = ahb_hwrite;
       phase_size = ahb_hsize;
+      phase_may_wait = hreset_high_edges <= 3;
     end
   endtask
 

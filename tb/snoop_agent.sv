@@ -20,6 +20,7 @@ module snoop_agent
   int outstanding = 0;
   bit fence_open = 0;
   realtime last_credit = 0;
+  realtime last_sent = 0;
 
   initial begin
     snp_valid = 0;
@@ -38,6 +39,7 @@ module snoop_agent
       if (snp_valid) begin
         credits--;
         outstanding++;
+        last_sent = $realtime;
       end
       if (snp_credit) begin
         credits++;

@@ -24,8 +24,8 @@ rtl = [f for f in rtl if f.endswith("_pkg.sv")] + sorted(f for f in set(rtl + gl
 print("\n".join(rtl + [f for f in ("sim/fakeram_256x64.sv", "sim/fakeram_32x46.sv") if os.path.exists(f)]))
 PY
   fi
-  poppy sim --threads 1 --build-threads 3 --timescale 1ps/1ps --top xcheck_tb -f "$list" tb/xcheck_tb.sv \
-    "$cell_model" > "$build/$name.log" 2>&1
+  printf '%s\n' tb/xcheck_tb.sv "$cell_model" >> "$list"
+  bash tools/simulate.sh run four-state "$build" xcheck_tb "$list" > "$build/$name.log" 2>&1
   local status=$?
   if [ $status -eq 0 ] && grep -q "^XCHECK PASS" "$build/$name.log"; then
     echo "PASS $name"

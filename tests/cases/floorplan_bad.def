@@ -9,8 +9,8 @@ ROW ROW_1 asap7sc7p5t 1080 50810 N DO 1481 BY 1 STEP 54 0 ;
 COMPONENTS 6 ;
     - u_tlb.g_way\[0\].u_tag.u_ram fakeram_256x64 + FIXED ( 20000 5000 ) S ;
     - u_tlb.g_way\[0\].u_data.u_ram fakeram_256x64 + FIXED ( 45000 5000 ) N ;
-    - chain0_a SDFHx1_ASAP7_75t_R + PLACED ( 37000 10000 ) N ;
-    - chain0_b SDFHx1_ASAP7_75t_R + PLACED ( 10000 1080 ) N ;
+    - chain0_a SDFHx1_ASAP7_75t_SL + PLACED ( 37000 10000 ) N ;
+    - chain0_b SDFHx1_ASAP7_75t_SL + PLACED ( 10000 1080 ) N ;
     - chain1_a SDFHx1_ASAP7_75t_R + PLACED ( 12000 1080 ) N ;
     - orphan SDFHx1_ASAP7_75t_R + PLACED ( 14000 1080 ) N ;
 END COMPONENTS
