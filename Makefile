@@ -5,7 +5,7 @@ BUILD := build
 TOP := hron_mmu
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all model bench bench-poppy xcheck lint early signoff signoff-only ci views clean help
+.PHONY: all model bench bench-four-state xcheck early signoff-function signoff ci clean
 
 all: flow
 
@@ -35,8 +35,14 @@ early: $(BUILD)/$(TOP)/placed.def
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# The whole sign-off of a clean rebuild, then the checks that the command does not make.
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) xcheck scan-shift check-targets eqcheck
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash tests/ci.sh
 
 clean:
 	rm -rf $(BUILD)/*
