@@ -465,7 +465,7 @@ already busy. BIST_STATUS.busy is set once the start has crossed to the
 1. stops accepting requests and management operations,
 2. answers every request already accepted, completes every reload and sends
    every queued R/C store and waits for its acknowledgement,
-3. clears every SLB and TLB valid bit and runs March C- on all 33 macros in
+3. clears every SLB and TLB valid bit and runs March C- on all macros (25 at four threads) in
    parallel, with a solid and a checkerboard background,
 4. clears the snoop filter and accepts requests again.
 

@@ -21,9 +21,11 @@ Sizing
 
 ``THREADS`` in ``hron_mmu_pkg`` sets the number of threads with their own SLB.
 The requirements plan 8 and accept 4 to 8. Each thread costs two 32x46 macros
-and roughly 7,000 cells, and throughput does not depend on it. The choice is made
-from the placed cell count against the requirements' 82,000 and recorded in the
-run table.
+and about 4,700 synthesized cells, and throughput does not depend on it. The
+requirements ask for about 82,000 placed cells, counted as the sign-off counts
+them (the clock tree and hold buffers included). Synthesis at 4, 5 and 6
+threads and placement at 4 and 8 put 4 threads nearest that figure (run 005),
+so the block is built with ``THREADS`` = 4 and 25 macros.
 
 ====================  =========  =======================================
 Memory                Count      Use
@@ -31,7 +33,7 @@ Memory                Count      Use
 ``fakeram_256x64``    8          TLB tag and data, one each per way
 ``fakeram_256x64``    8          snoop filter, 2,048 vectors of 64 bits
 ``fakeram_256x64``    1          group tags, four 16-bit tags per set
-``fakeram_32x46``     2 x 8      VSID and flags of each thread's SLB
+``fakeram_32x46``     2 x 4      VSID and flags of each thread's SLB
 ====================  =========  =======================================
 
 Every macro sits behind a wrapper (``mem_256x64``, ``mem_32x46``) that holds
@@ -67,7 +69,7 @@ Unit               Contents
                    registers.
 ``cfg_cdc``        Handshakes that carry configuration and BIST start to
                    ``clk`` and BIST status back.
-``mbist_ctrl``     March C- controller for all 33 macros in parallel.
+``mbist_ctrl``     March C- controller for all macros in parallel.
 ``mbist_collar``   Input mux, comparator and sticky fail flag of one macro.
 ``reset_sync``     Reset synchronizer of each domain, bypassed in test mode.
 =================  ==========================================================
@@ -196,7 +198,8 @@ Memory BIST
 ~~~~~~~~~~~
 
 March C- applies ten operations to each word, with a solid and a
-checkerboard background, to all 33 macros in parallel:
+checkerboard background, to all macros in parallel (25 at four threads, 33 at
+eight):
 2 x 10 x 256 = 5,120 cycles plus the pipeline and the drain, against the
 requirements' 20,000. The 32-word macros take part at addresses 0 to 31.
 Each collar registers the BIST bus next to its macro, compares the read data
@@ -241,4 +244,4 @@ M1 rails and M2 followpins carry the cell supply. Straps on M5 and M6 and M7
 straps join the rows to a mesh on M8 and M9, which carry no signal. Macros
 join through a grid on M5. Static IR drop is held to 3% per rail, with the
 requirements' estimates of 4.0 mW per 256x64 macro and 1.2 mW per 32x46
-macro: 17 x 4.0 + 16 x 1.2 = 87.2 mW of macros alone.
+macro: 17 x 4.0 + 8 x 1.2 = 77.6 mW of macros alone at four threads.
