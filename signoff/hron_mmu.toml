@@ -1,10 +1,14 @@
 include = "signoff/hron_mmu.limits.toml"
 design = "design.json"
 
+# The layout folder; a sign-off of a saved layout gives -D layout=FOLDER.
+[vars]
+layout = "build/hron_mmu"
+
 [files]
-synth = "build/hron_mmu/synth.v"
-def = "build/hron_mmu/final.def"
-gds = "build/hron_mmu/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
