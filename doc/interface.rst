@@ -219,8 +219,8 @@ Test (south)
 =================  ===  =====  ===================================================
 Signal             Dir  Width  Meaning
 =================  ===  =====  ===================================================
-``test_mode``      in   1      Low in functional use. High bypasses the reset
-                               synchronizers and enables every clock gate.
+``test_mode``      in   1      Low in functional use. High enables every clock
+                               gate.
 ``scan_en``        in   1      Low in functional use. Shift enable of the chains.
 ``scan_in``        in   16     Chain inputs.
 ``scan_out``       out  16     Chain outputs.

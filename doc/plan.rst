@@ -71,7 +71,7 @@ Unit               Contents
                    ``clk`` and BIST status back.
 ``mbist_ctrl``     March C- controller for all macros in parallel.
 ``mbist_collar``   Input mux, comparator and sticky fail flag of one macro.
-``reset_sync``     Reset synchronizer of each domain, bypassed in test mode.
+``reset_sync``     Reset synchronizer of each domain.
 =================  ==========================================================
 
 Lookup pipeline
@@ -165,7 +165,11 @@ Each crossing is bounded in the constraints by ``set_max_delay
 
 Every flop has a synchronous reset or none, because ASAP7 has no scan flop with
 an asynchronous reset. ``reset_sync`` brings each pin reset into its domain
-through two flops and is bypassed in test mode. Clock gates on the SLB entry
+through two flops. Both flops are on the scan chains, so test patterns set the
+reset of each domain through them and the pin needs no bypass. A bypass mux was
+tried first: synthesis built it with a consensus term that kept the raw pin in
+the cone of 2,098 flops even with ``test_mode`` held low, which the crossing
+check rightly rejects. Clock gates on the SLB entry
 registers and the reload engines take ``test_mode | scan_en`` as test enable,
 and the synchronous reset is part of each gate's enable, so gated registers see
 an edge during reset.
@@ -232,10 +236,49 @@ Every port is registered at the edge of the block.
 Floorplan
 ---------
 
-The floorplan is derived from the data flow: requests enter on the west, the
-thread tiles match the EA on the west third, the TLB sits in the center and the
-L2 and snoop ports on the east. The derivation of the outline from the first
-synthesis is in the run records.
+The floorplan follows the data flow. Requests enter on the west, the thread
+tiles match the EA in the west band, the TLB sits in the centre and the L2,
+R/C and snoop ports leave on the east, where their registers sit within a few
+microns of the pins.
+
+The outline is sized from the netlist after the scan swap (run 008): 11,157 um2
+of cells and 12,483 um2 of macros (17 x 702.2 + 8 x 68.1) at 66% give 35,790 um2
+of core, so 239.44 by 149.85 um at 1.598:1 once the core is rounded to whole
+rows (65.9% at the start). The die adds four rows on each side for the pins.
+
+=============  ================  ===========================================
+Band           x (um)            Contents
+=============  ================  ===========================================
+Thread tiles   1.1 to 97.1       four SLB tiles in two columns of two, their
+                                 eight 32x46 macros in a spine down the
+                                 middle, each facing its own tile; request
+                                 register in the middle of the west edge
+Centre stack   97.1 to 182       filter macros 0 to 3 as the top row, the
+                                 TLB below in two rows of two way-pairs (tag
+                                 mirrored, data upright) that face one
+                                 compare channel each
+East columns   182 to 228.5      filter macros 4 to 7 and the group-tag
+                                 macro in two back-to-back columns, the west
+                                 one facing the stack, the east one the port
+                                 strip
+East strip     228.5 to 240.5    east port registers, reload engines, miss
+                                 queue, R/C queue
+=============  ================  ===========================================
+
+The 256x64 macros have all pins on one vertical edge (M4), so they stand R0 or
+MY and pair back to back. The channels keep room for about five hold buffers
+at each macro input. The thread band was 56.8% dense at global placement
+(57.0% after legalizing), under the 70% that the review set for it.
+
+Clock tree
+----------
+
+``clk`` and ``hclk`` each get a buffered tree. The macros' clock pins are taken
+off the clock net before the tree is built and hung on the register tree one
+level above the leaves afterwards, so a macro is clocked with its flops rather
+than on a tree of its own (run 003). Hold is repaired at the fast corner after
+the tree and again after global routing, and ``scan_en`` gets a buffer tree of
+its own.
 
 Power
 -----

@@ -83,14 +83,12 @@ module hron_mmu
   reset_sync u_reset_clk (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .test_mode (test_mode),
     .rst_n_out (rst_sync_n)
   );
 
   reset_sync u_reset_hclk (
     .clk       (hclk),
     .rst_n_in  (hresetn),
-    .test_mode (test_mode),
     .rst_n_out (hrst_sync_n)
   );
 

@@ -113,12 +113,6 @@ modes = ["func", "bist"]
 reason = "asynchronous pin resets, each brought into its domain by reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets during shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.config_request_h", "u_cfg_cdc.bist_request_h", "u_cfg_cdc.config_ack", "u_cfg_cdc.copy_needed", "u_cfg_cdc.bist_ack", "status_busy", "status_done"]
 reason = "requests and acknowledges of the four-phase handshakes, and the BIST status levels"

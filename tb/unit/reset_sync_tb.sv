@@ -1,11 +1,10 @@
-// Unit testbench of reset_sync: two-edge synchronization and the test-mode bypass.
+// Unit testbench of reset_sync: two-edge synchronization of both edges.
 `timescale 1ns / 1ps
 
 module reset_sync_tb;
 
   logic clk = 1'b0;
   logic rst_n_in = 1'b0;
-  logic test_mode = 1'b0;
   logic rst_n_out;
   int   errors = 0;
 
@@ -14,7 +13,6 @@ module reset_sync_tb;
   reset_sync dut (
     .clk       (clk),
     .rst_n_in  (rst_n_in),
-    .test_mode (test_mode),
     .rst_n_out (rst_n_out)
   );
 
@@ -46,15 +44,6 @@ module reset_sync_tb;
     repeat (2) @(posedge clk);
     #0.1;
     expect_out(1'b0, "two edges after assertion");
-
-    // Test mode follows the pin at once
-    test_mode = 1'b1;
-    rst_n_in = 1'b1;
-    #0.1;
-    expect_out(1'b1, "bypass high");
-    rst_n_in = 1'b0;
-    #0.1;
-    expect_out(1'b0, "bypass low");
 
     if (errors == 0) begin
       $display("BENCH PASS");
