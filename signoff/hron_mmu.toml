@@ -126,3 +126,29 @@ reason = "held while the request is up and taken when the synchronized request r
 scheme = "qualified"
 from = ["u_mbist.fail", "u_mbist.fail_large", "u_mbist.fail_small"]
 reason = "stable before done rises and taken when the synchronized done rises"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches between the hclk and the clk part of a scan chain"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "the registers take word accesses only, and SEQ and NONSEQ transfers are served alike"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_rsp_data[9]", "l2_rsp_data[10]", "l2_rsp_data[11]", "l2_rsp_data[12]", "l2_rsp_data[108]", "l2_rsp_data[109]", "l2_rsp_data[110]", "l2_rsp_data[111]", "l2_rsp_data[113]", "l2_rsp_data[114]", "l2_rsp_data[115]", "l2_rsp_data[116]", "l2_rsp_data[117]", "l2_rsp_data[118]", "l2_rsp_data[119]", "l2_rsp_data[121]", "l2_rsp_data[122]", "l2_rsp_data[123]", "l2_rsp_data[124]", "l2_rsp_data[125]", "l2_rsp_data[126]", "l2_rsp_data[127]", "l2_rsp_data[137]", "l2_rsp_data[138]", "l2_rsp_data[139]", "l2_rsp_data[140]", "l2_rsp_data[236]", "l2_rsp_data[237]", "l2_rsp_data[238]", "l2_rsp_data[239]", "l2_rsp_data[241]", "l2_rsp_data[242]", "l2_rsp_data[243]", "l2_rsp_data[244]", "l2_rsp_data[245]", "l2_rsp_data[246]", "l2_rsp_data[247]", "l2_rsp_data[249]", "l2_rsp_data[250]", "l2_rsp_data[251]", "l2_rsp_data[252]", "l2_rsp_data[253]", "l2_rsp_data[254]", "l2_rsp_data[255]"]
+reason = "reserved PTE bits and the bits beside R and C in bytes 14 and 15, which the interface specification leaves unused"
+
+[[allow]]
+what = "unread_input"
+names = ["mgmt_data[56]", "mgmt_data[57]", "mgmt_data[58]", "mgmt_data[59]", "mgmt_data[60]", "mgmt_data[61]", "mgmt_data[62]", "mgmt_data[63]", "mgmt_data[64]", "mgmt_data[65]", "mgmt_data[66]", "mgmt_data[67]", "mgmt_data[68]", "mgmt_data[69]", "mgmt_data[70]", "mgmt_data[71]", "mgmt_data[72]", "mgmt_data[73]", "mgmt_data[74]", "mgmt_data[75]", "mgmt_data[76]", "mgmt_data[77]", "mgmt_data[78]", "mgmt_data[79]", "mgmt_data[80]", "mgmt_data[81]", "mgmt_data[82]", "mgmt_data[83]", "mgmt_data[84]", "mgmt_data[85]", "mgmt_data[86]", "mgmt_data[87]", "mgmt_data[88]", "mgmt_data[89]", "mgmt_data[90]", "mgmt_data[91]"]
+reason = "reserved bits of the management operand"
+
+[[allow]]
+what = "unread_input"
+names = ["snp_addr[0]", "snp_addr[1]", "snp_addr[2]", "snp_addr[3]", "snp_addr[4]", "snp_addr[5]", "snp_addr[6]"]
+reason = "a snoop names a 128-byte line, so the byte offset is ignored"
