@@ -61,9 +61,12 @@ module inval_engine
   assign fill_forward = op_we & (op_addr == fill_set_data);
   assign fill_base = fill_forward ? op_wdata : rdata;
 
+  // Each way's field is chosen with a constant part-select, because the model that the mutation
+  // check reads from the RTL mis-built the variable one (the walk then missed a merged tag).
   always_comb begin
-    fill_merged = fill_base;
-    fill_merged[16 * fill_way +: 16] = fill_tag_data;
+    for (int way = 0; way < TLB_WAYS; way++) begin
+      fill_merged[16 * way +: 16] = (fill_way == 2'(way)) ? fill_tag_data : fill_base[16 * way +: 16];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -293,11 +296,11 @@ module inval_engine
     end
     else begin
       if (advance) begin
-        remaining[lowest_bit] <= 1'b0;
+        remaining <= remaining & ~(64'd1 << lowest_bit);
         vector_bit <= lowest_bit;
       end
       if (data_stage && data_last && !(group_left || entry_left)) begin
-        filter_clear_bits[data_bit] <= 1'b1;
+        filter_clear_bits <= filter_clear_bits | (64'd1 << data_bit);
       end
     end
   end
