@@ -16,19 +16,24 @@ $(FLOW_OUT)/synth.v: $(FLOW_STAMPS)/synth
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own.
-LAYOUT_ENV = FLOW_BUILD=$(FLOW_OUT) FLOW_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC="$(FUNC_SDC)"
+LAYOUT_ENV = FLOW_BUILD=$(FLOW_OUT) FLOW_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_MODES="$(FLOW_MODES)"
 
 $(FLOW_OUT)/%.odb: $(FLOW_STAMPS)/%
 	@mkdir -p $(FLOW_OUT)/logs
 	$(LAYOUT_ENV) $(LAYOUT) -exit flow/$*.tcl > $(FLOW_OUT)/logs/$*.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/$*.log; exit 1)
-	@grep -h "^$* \|^global_route \|^outline:\|^scan_swap:" $(FLOW_OUT)/logs/$*.log || true
+	@grep -h "^$* \|^global_route \|^eco_before \|^outline:\|^scan_swap:" $(FLOW_OUT)/logs/$*.log || true
 
-# TIMING OF A SAVED STAGE IN ANOTHER MODE
-# make timing STAGE=place MODE=bist
+# TIMING OF A SAVED STAGE IN EVERY MODE
+# make timing STAGE=route
 STAGE ?= place
-MODE ?= bist
 .PHONY: timing
 timing: $(FLOW_OUT)/$(STAGE).odb
-	FLOW_BUILD=$(FLOW_OUT) FLOW_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=constraints/$(MODE).sdc \
-	FLOW_STAGE=$(STAGE) $(LAYOUT) -exit flow/timing.tcl > $(FLOW_OUT)/logs/timing_$(STAGE)_$(MODE).log 2>&1
-	@grep -h "^$(STAGE)_$(MODE) " $(FLOW_OUT)/logs/timing_$(STAGE)_$(MODE).log
+	$(LAYOUT_ENV) FLOW_STAGE=$(STAGE) $(LAYOUT) -exit flow/timing.tcl > $(FLOW_OUT)/logs/timing_$(STAGE).log 2>&1
+	@grep -h "^$(STAGE)_timing " $(FLOW_OUT)/logs/timing_$(STAGE).log
+
+# EQUIVALENCE
+# The final netlist against the RTL, with scan held off; only exit 0 passes.
+.PHONY: eqcheck
+eqcheck: $(FLOW_OUT)/final.odb
+	EQ_TOP=$(TOP) EQ_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	bash tools/eqcheck.sh $(FLOW_OUT)/eqcheck $(FLOW_OUT)/final.v $(FLOW_OUT)/synth_stages $(RTL_FILES)
