@@ -13,5 +13,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins {u_mbist.bist_sel$*/QN}]
 
 # PORTS
+source constraints/drivers.sdc
 source constraints/ports.sdc
 source constraints/scan.sdc

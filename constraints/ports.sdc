@@ -1,5 +1,4 @@
-# DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# LOADS
 set_load 10 [all_outputs]
 
 # Budgets count from the mean clock arrival at the port registers.

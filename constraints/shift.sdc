@@ -9,5 +9,6 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # PORTS
+source constraints/drivers.sdc
 source constraints/ports.sdc
 source constraints/scan.sdc

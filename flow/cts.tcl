@@ -68,10 +68,13 @@ foreach entry $macro_clocks {
 # The constraints are read again, so that port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1
 read_flow_sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+
+# HOLD
+# Repaired at the fast corner in every mode, 15 ps beyond the limit: estimates read early paths
+# a few ps slower than the extraction that sign-off makes, and wires are still to come.
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # FILL
 # Fillers only: decap cells placed after routing can break spacing to the wires.

@@ -35,6 +35,16 @@ set margin 1.08
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $site) * $site}]
 set core_height [expr {ceil($core_area / $core_width / $row) * $row}]
+
+# The outline was fixed at RTL freeze from the sizing above (run 010), so later netlists keep
+# the die, the bumps and the pins where they are.
+set frozen_width 238.788
+set frozen_height 149.31
+if {abs($core_width - $frozen_width) > 5.0 || abs($core_height - $frozen_height) > 3.0} {
+  puts [format "outline: the netlist asks for %.2f x %.2f um, the frozen outline is kept" $core_width $core_height]
+}
+set core_width $frozen_width
+set core_height $frozen_height
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

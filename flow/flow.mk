@@ -6,6 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/func.sdc
+FLOW_MODES := func shift bist
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 ifndef TOOLS_MK
@@ -30,19 +31,23 @@ $(FLOW_STAMPS)/cts: $(FLOW_OUT)/place.odb flow/setup.tcl flow/cts.tcl FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/route: $(FLOW_OUT)/cts.odb flow/setup.tcl flow/route.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/final: $(FLOW_OUT)/route.odb flow/setup.tcl flow/final.tcl FORCE
+$(FLOW_STAMPS)/eco: $(FLOW_OUT)/route.odb flow/setup.tcl flow/eco.tcl FORCE
+	$(content_stamp)
+$(FLOW_STAMPS)/final: $(FLOW_OUT)/eco.odb flow/setup.tcl flow/final.tcl FORCE
 	$(content_stamp)
 
 # STAGES
-.PHONY: synth floorplan place cts route final gds flow check-floorplan check-floorplan-bad early-place picture FORCE
+.PHONY: synth floorplan place cts route eco final gds flow check-floorplan check-floorplan-bad early-place picture \
+  signoff-quick scan-shift scan-shift-bad layout-checks layout-checks-bad ci-flow views eqcheck FORCE
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
 place: $(FLOW_OUT)/place.odb
 cts: $(FLOW_OUT)/cts.odb
 route: $(FLOW_OUT)/route.odb
+eco: $(FLOW_OUT)/eco.odb
 final: $(FLOW_OUT)/final.odb
 gds: $(FLOW_OUT)/final.gds
-flow: route
+flow: gds
 
 # GDS
 # The cell layouts are merged into the routed DEF by KLayout; the SRAMs have no layout.
@@ -56,27 +61,89 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/gds.py
 	GDS_DEF=$(FLOW_OUT)/final.def GDS_OUT=$@ klayout -zz -r flow/gds.py > $(FLOW_OUT)/logs/gds.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/gds.log; exit 1)
 
 # CHECKS
-# The placed design against the floorplan and scan targets; the bad case must fail.
-check-floorplan: $(FLOW_OUT)/place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/place.def --lefs "$(PLATFORM_LEFS)" --flow flow
+# The floorplan and the final layout against the outline, Vt, scan, pin and layer targets.
+check-floorplan: $(FLOW_OUT)/final.odb
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_OUT)/floorplan.def --def $(FLOW_OUT)/final.def \
+	  --lefs "$(PLATFORM_LEFS)" --flow flow
 
-# The bad case must end with the check's own verdict, so that a crash does not pass for it.
+# Every target must fail on the bad cases, each with its own message, and the check must end with
+# its own verdict, so that a crash does not pass for it.
+CHECK_BAD_MESSAGES := "core is .* not 1.6:1" "start utilization .* not 66%" "of the cells are SLVT" \
+  "stands S, not upright" "lies in the keep-out" "is on the right edge, not the left" \
+  "scan chains hold .* more than one apart" "scan flops are on no chain" "is routed on M8" "^check_floorplan: FAIL"
 check-floorplan-bad:
 	@mkdir -p $(FLOW_OUT)/logs
-	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --lefs "$(PLATFORM_LEFS)" --flow flow \
-	  > $(FLOW_OUT)/logs/check_floorplan_bad.log; test $$? -eq 1
-	grep -q "stands S, not upright" $(FLOW_OUT)/logs/check_floorplan_bad.log
-	grep -q "^check_floorplan: FAIL" $(FLOW_OUT)/logs/check_floorplan_bad.log
-	@echo "check_floorplan fails on the bad case, as it must"
+	python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad_start.def --def tests/cases/floorplan_bad.def \
+	  --lefs "$(PLATFORM_LEFS)" --flow flow > $(FLOW_OUT)/logs/check_floorplan_bad.log; test $$? -eq 1
+	@for message in $(CHECK_BAD_MESSAGES); do \
+	  grep -q "$$message" $(FLOW_OUT)/logs/check_floorplan_bad.log || { echo "check_floorplan missed: $$message"; exit 1; }; \
+	done
+	@echo "check_floorplan fails on every bad case, as it must"
 
 # The placed DEF under the name that the sign-off targets use.
 $(FLOW_OUT)/placed.def: $(FLOW_OUT)/place.odb
 	cp $(FLOW_OUT)/place.def $@
 
 early-place: $(FLOW_OUT)/place.odb
-	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place.def --out $(FLOW_OUT)/early
+	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) --early $(FLOW_OUT)/place.def --out build/signoff/early
+
+# Setup, hold, limits and trees on extracted wires, as sign-off measures them.
+signoff-quick: $(FLOW_OUT)/final.gds
+	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) --only slack,electrical,clocks --out build/signoff/quick
+
+# SCAN SHIFT
+# Every chain of the final netlist flushed in shift mode; the bad case bypasses one flop.
+scan-shift: $(FLOW_OUT)/final.odb
+	bash tests/scan_shift.sh $(FLOW_OUT)/final.v
+
+scan-shift-bad: $(FLOW_OUT)/final.odb
+	! bash tests/scan_shift.sh $(FLOW_OUT)/final.v tests/cases/scan_broken_chain.txt
+	grep -q "scan_shift: chain 5 FAIL" $(FLOW_OUT)/scan_shift_scan_broken_chain/sim.log
+	@echo "scan_shift fails on the broken chain, as it must"
+
+# LAYOUT CHECKS FOR CI
+# Illegal macros, open supplies, unrouted nets, router violations and negative slack that
+# signoff/pending does not list.
+layout-checks: $(FLOW_OUT)/final.odb
+	$(LAYOUT_ENV) $(LAYOUT) -exit flow/checks.tcl > $(FLOW_OUT)/logs/checks.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/checks.log; exit 1)
+	@grep -h "^checks" $(FLOW_OUT)/logs/checks.log
+
+layout-checks-bad: $(FLOW_OUT)/cts.odb
+	! $(LAYOUT_ENV) FLOW_CHECK_STAGE=cts $(LAYOUT) -exit flow/checks.tcl > $(FLOW_OUT)/logs/checks_bad.log 2>&1
+	grep -q "^checks: FAULT net .* has no wire" $(FLOW_OUT)/logs/checks_bad.log
+	grep -q "^checks: FAIL" $(FLOW_OUT)/logs/checks_bad.log
+	@echo "layout checks fail on the unrouted database, as they must"
+
+# Through detailed routing at full size, then the checks, equivalence and the scan shift.
+ci-flow:
+	$(MAKE) final
+	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) --early $(FLOW_OUT)/place.def --out build/signoff/early
+	$(MAKE) layout-checks layout-checks-bad
+	$(MAKE) eqcheck
+	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) scan-shift scan-shift-bad
+
+# VIEWS
+# Hand-off views of the final layout, each timing view written with one corner loaded.
+VIEWS := $(FLOW_OUT)/views
+views: $(FLOW_OUT)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $(FLOW_OUT)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(FLOW_OUT)/final.v $(VIEWS)/$(TOP).v
+	for corner in slow typical fast; do \
+	  $(LAYOUT_ENV) FLOW_MODES=views FLOW_CORNERS=$$corner FLOW_VIEWS=$(VIEWS) $(LAYOUT) -exit flow/views.tcl \
+	    > $(FLOW_OUT)/logs/views_$$corner.log 2>&1 || { tail -30 $(FLOW_OUT)/logs/views_$$corner.log; exit 1; }; \
+	done
+	mkdir -p $(VIEWS)/sdc
+	cp constraints/*.sdc $(VIEWS)/sdc/
+	python3 scripts/scan_chains.py $(FLOW_OUT)/final.v --rst $(VIEWS)/scan_chains.rst --json $(VIEWS)/scan_chains.json
+	{ title="Memory BIST of $(TOP)"; echo "$$title"; echo "$$title" | sed 's/./=/g'; echo; \
+	  echo "Taken from the Hron-MMU interface, section Memory test."; \
+	  awk '/^Memory test$$/ {keep = 1; getline; next} keep && /^Resets$$/ {exit} keep' doc/interface.rst; } > $(VIEWS)/bist.rst
+	test -s $(VIEWS)/bist.rst
+	@ls $(VIEWS)
 
 # PICTURE
-picture: $(FLOW_OUT)/route.odb
-	PICTURE_LEFS="$(PLATFORM_LEFS)" PICTURE_DEF=$(FLOW_OUT)/route.def PICTURE_PNG=doc/layout.png \
+picture: $(FLOW_OUT)/final.odb
+	PICTURE_LEFS="$(PLATFORM_LEFS)" PICTURE_DEF=$(FLOW_OUT)/final.def PICTURE_PNG=doc/layout.png \
 	PICTURE_HIDE="M1 M2 V1 M8 M9 V7 V8" PICTURE_WIDTH=640 PICTURE_HEIGHT=410 klayout -zz -r flow/picture.py

@@ -58,15 +58,25 @@ report_bands $build/reports/place_bands_global.txt
 # SCAN STITCH
 # Sixteen chains by location; a synchronizer's first stage is the flop named "first".
 set chains [scan_stitch 16 {[.]first[$]}]
+set report [open $build/reports/scan_chains.txt w]
 foreach chain $chains {
   lassign $chain index flops hclk_flops
   puts "scan chain $index: $flops flops, $hclk_flops of them on hclk"
+  puts $report "chain $index $flops $hclk_flops"
 }
+close $report
+global_connect
+
+# PORT BUFFERS
+# Every port that switches meets a buffer first; clock and constant ports are left out.
+buffer_ports
 
 # REPAIR
-# scan_en and test_mode are held by case analysis, so their nets are buffered by request.
+# scan_en and test_mode are constant in every mode, so the timer reads no slew on their trees
+# and they are buffered by request. A quarter of each slew limit is kept in hand: repaired to
+# the limit itself, the routed scan_en tree read up to 0.365 ns against 0.32 at sign-off.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin 25
 repair_timing -setup
 detailed_placement
 check_placement

@@ -3,7 +3,6 @@ source flow/setup.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_flow_sdc
-set_propagated_clock [all_clocks]
 set_flow_rc
 set_dont_use {*DFF* *SDF* *ICG* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
@@ -13,8 +12,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build/reports/route_congestion.rpt
 estimate_parasitics -global_routing
+repair_design -case_ports -slew_margin 15
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -25,7 +25,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $build/reports/route_drc.rpt
 check_wiring
 
-estimate_parasitics -global_routing
+extract_parasitics -for_timing
 report_stage route
 write_db $build/route.odb
 write_def $build/route.def

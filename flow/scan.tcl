@@ -105,8 +105,15 @@ proc scan_stitch {chains first_stage_pattern} {
     set body [concat $up $down]
 
     # A synchronizer's first stage must not end a chain, since its QN would then reach a port.
-    while {[llength $body] > 1 && [regexp $first_stage_pattern [[lindex $body end 2] getName]]} {
-      set body [concat [lrange $body 0 end-2] [list [lindex $body end] [lindex $body end-1]]]
+    # The last flop that is no first stage moves to the end. Swapping the last two instead
+    # never ends when both are first stages, as in the CDC block's cluster of synchronizers.
+    if {[regexp $first_stage_pattern [[lindex $body end 2] getName]]} {
+      set last -1
+      for {set k [expr {[llength $body] - 1}]} {$k >= 0} {incr k -1} {
+        if {![regexp $first_stage_pattern [[lindex $body $k 2] getName]]} { set last $k; break }
+      }
+      if {$last < 0} { error "scan_stitch: chain $i holds only synchronizer first stages" }
+      set body [concat [lreplace $body $last $last] [list [lindex $body $last]]]
     }
 
     set order [lmap flop [concat $head $body] {lindex $flop 2}]

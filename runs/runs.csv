@@ -9,3 +9,22 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 003_macro_clock_parent_bist,route,-180.0,-24484.6,-11.3,0,0,97334,27712,69.9
 005_threads_8,place,,,,,,89572,,
 005_threads_4,place,,,,,,76278,,
+006_four_threads,synthesis,-2,,,,,64381,21767,
+006_four_threads,place,26.9,0.0,-10.4,,,69315,23559,67.0
+006_four_threads,cts,11.8,0.0,15.0,,,76114,24279,69.1
+006_four_threads,global_route,8.3,0.0,15.0,0,,77667,24421,69.5
+006_four_threads,route,21.9,0.0,13.2,0,0,77667,24421,69.5
+006_four_threads_signoff,route,16.8,0.0,12.9,0,0,77667,24421,69.5
+007_landed_rtl,synthesis,0,,,,,66271,22155,
+007_landed_rtl,place,8.6,0.0,-10.1,,,71372,24004,67.0
+007_landed_rtl,cts,0.4,0.0,15.0,,,77232,24579,68.6
+007_landed_rtl,global_route,6.1,0.0,15.0,0,,78003,24653,68.8
+007_landed_rtl,route,8.3,0.0,13.6,0,0,78003,24653,68.8
+008_landed_rtl,synthesis,-20,,,,,66383,22163,
+008_landed_rtl,place,40.5,0.0,-6.5,,,72306,24077,67.1
+008_landed_rtl,cts,0.4,0.0,13.3,,,78118,24650,68.7
+008_landed_rtl,global_route,32.8,0.0,15.0,0,,79481,24780,69.1
+008_landed_rtl,route,41.0,0.0,13.9,0,0,79481,24780,69.1
+008_landed_rtl_signoff,route,53.1,0.0,12.7,0,0,79481,24780,69.1
+009_scan_enable_eco,eco,41.0,0.0,13.9,0,0,79483,24780,69.1
+009_scan_enable_eco_signoff,eco,53.1,0.0,12.7,0,0,79483,24780,69.1

@@ -10,6 +10,7 @@ EDGES = {"left": ("req_", "rsp_", "mgmt_"), "right": ("l2_", "rc_", "snp_")}
 SOUTH = ("ahb_", "clk", "rst_n", "hclk", "hresetn", "test_mode", "scan_en", "scan_in", "scan_out")
 ORIENTATIONS = {"N", "FN"}  # R0 and MY
 TOP_SIGNAL_LAYER = 7
+SLVT_SHARE = 0.25
 
 
 def read_lefs(paths):
@@ -78,6 +79,34 @@ def inside(box, x, y):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
+def core_box(design):
+    rows = design["rows"]
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+
+
+# The outline as the floorplan made it, before placement adds cells: 1.6:1 and 66% of cells,
+# taps left out, and macros over the core.
+def check_start(design, masters, failures):
+    if not design["rows"]:
+        failures.append("floorplan: no placement rows")
+        return
+    core = core_box(design)
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    if abs(width / height - ASPECT) > 0.01 * ASPECT:
+        failures.append("floorplan: core is %.2f x %.2f um, %.3f:1 and not %.1f:1" % (width, height, width / height, ASPECT))
+    area = 0.0
+    for name, (master, x, y, orient) in design["components"].items():
+        if master not in masters or master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        size = masters[master]["size"]
+        area += size[0] * size[1]
+    utilization = area / (width * height)
+    print("floorplan: %.2f x %.2f um core (%.3f:1), start utilization %.1f%%" % (width, height, width / height, 100 * utilization))
+    if abs(utilization - UTILIZATION) > 0.005:
+        failures.append("floorplan: start utilization %.1f%%, not %.0f%%" % (100 * utilization, 100 * UTILIZATION))
+
+
 def check(design, masters, flow_text, failures):
     die = design["die"]
     rows = design["rows"]
@@ -114,6 +143,15 @@ def check(design, masters, flow_text, failures):
             macros.append((name, master, (x, y, x + width, y + height), orient))
     utilization = area / (core_width * core_height)
     print("utilization %.1f%% of a %.2f x %.2f um core, %d macros" % (100 * utilization, core_width, core_height, len(macros)))
+
+    # THRESHOLD MIX
+    logic = [master for master, *_rest in design["components"].values()
+             if master in masters and not masters[master]["class"].startswith("BLOCK")
+             and not master.startswith(("TAPCELL", "FILLER", "DECAP"))]
+    slvt = sum(1 for master in logic if master.endswith("_SL"))
+    print("threshold mix: %d of %d cells SLVT (%.1f%%)" % (slvt, len(logic), 100.0 * slvt / max(len(logic), 1)))
+    if slvt > SLVT_SHARE * len(logic):
+        failures.append("%.1f%% of the cells are SLVT, over %.0f%%" % (100.0 * slvt / len(logic), 100 * SLVT_SHARE))
     if not UTILIZATION - 0.01 <= utilization <= 0.80:
         failures.append("utilization %.1f%% lies outside 65 to 80%%" % (100 * utilization))
 
@@ -252,15 +290,22 @@ def check(design, masters, flow_text, failures):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", help="placed or final layout")
+    parser.add_argument("--floorplan", help="layout as the floorplan left it")
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--flow", required=True, help="folder of the flow's stage scripts")
     args = parser.parse_args()
     flow_text = ""
-    for stage in ("floorplan", "place", "cts", "route"):
+    for stage in ("floorplan", "place", "cts", "route", "eco"):
         flow_text += open("%s/%s.tcl" % (args.flow, stage)).read()
+    masters = read_lefs(args.lefs.split())
     failures = []
-    check(read_def(args.def_file), read_lefs(args.lefs.split()), flow_text, failures)
+    if args.floorplan:
+        check_start(read_def(args.floorplan), masters, failures)
+    if args.def_file:
+        check(read_def(args.def_file), masters, flow_text, failures)
+    if not args.floorplan and not args.def_file:
+        failures.append("no layout given")
     for failure in failures:
         print("FAIL " + failure)
     print("check_floorplan: %s" % ("FAIL" if failures else "PASS"))

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tests/scan_shift.sh [NETLIST] [BAD_CASE]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -1,0 +1,43 @@
+009 Scan-enable tree repaired on the routed database
+====================================================
+
+Run 008 met every slack at sign-off but left 30 pins of the scan_en tree over the 0.32 ns slew
+limit at SS. The layout tool's timer reads no real slew on a net held constant by case
+analysis, and scan_en and test_mode are constant in all three modes, so neither repair in
+placement and routing nor the checks of the flow saw them.
+
+Fix
+---
+
+The ECO stage (``flow/eco.tcl``) now takes the case analysis off both ports in every mode,
+runs ``repair_routed_timing`` for limits alone with 10% of the slew limit in hand, and reads
+the constraints again before the usual repair of setup and hold. With the case analysis off,
+the flow counted 51 pins at or over their limits; ``repair_design`` resized four cells and
+added two buffers, and the changed nets were routed again in the same round::
+
+  [INFO RCX-0910] Routed: setup slack 40.910, total 0.000, hold slack 13.902, pins at or over limits 51.
+  [INFO RSZ-0034] Found 4 slew violations.
+  [INFO RCX-0911] Round 1 kept: setup slack 40.910, total 0.000, hold slack 13.902, pins at or over limits 0.
+
+Results
+-------
+
+==============================  ==============  ==============
+Figure (sign-off, extracted)    Run 008         Run 009
+==============================  ==============  ==============
+Setup WNS func and bist, SS     +53.1 ps        +53.1 ps
+Setup TNS, every mode           0               0
+Setup WNS shift, SS             +4,680 ps       +4,680 ps
+Hold WNS every mode, FF         +12.7 ps        +12.7 ps
+Slew pins over the limit        30              0
+Electrical items passed         16 of 19        19 of 19
+Cells                           79,481          79,483
+Router violations               0               0
+==============================  ==============  ==============
+
+The routed netlist of run 009 is equivalent to the RTL (exit 0), all 16 chains shift in
+simulation, and the floorplan and target check passes (SLVT 1.7%).
+
+Not finished when this was written: the clocks check of sign-off, which was still running
+after 40 minutes on both runs 008 and 009. The flow reports 59.6 ps between the earliest and
+latest clk registers, derates included (CTS-0928).
