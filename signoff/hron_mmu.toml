@@ -1,4 +1,4 @@
-include = "signoff/hron_mmu.limits.toml"
+include = ["signoff/hron_mmu.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 # The layout folder; a sign-off of a saved layout gives -D layout=FOLDER.
