@@ -241,10 +241,19 @@ tiles match the EA in the west band, the TLB sits in the centre and the L2,
 R/C and snoop ports leave on the east, where their registers sit within a few
 microns of the pins.
 
-The outline is sized from the netlist after the scan swap (run 008): 11,157 um2
-of cells and 12,483 um2 of macros (17 x 702.2 + 8 x 68.1) at 66% give 35,790 um2
-of core, so 239.44 by 149.85 um at 1.598:1 once the core is rounded to whole
-rows (65.9% at the start). The die adds four rows on each side for the pins.
+The outline is sized from the netlist after the scan swap (run 010): 11,032 um2
+of cells and 12,483 um2 of macros (17 x 702.2 + 8 x 68.1) at 66% give 35,629 um2
+of core, so 238.788 by 149.31 um at 1.599:1 once the core is rounded to whole
+sites and rows. The die adds 1.08 um on each side for the pins: 240.948 by
+151.47 um, 36,496 um2.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that rewrote the invalidation engine's
+variable-index updates, and the outline above is fixed with it in
+``flow/floorplan.tcl``. From here on an RTL change needs a reason from a report,
+a review or a failing test.
 
 =============  ================  ===========================================
 Band           x (um)            Contents
