@@ -112,14 +112,16 @@ First review
      - medium
      - M7 straps join M6 and M8, sources along the M9 straps under each bump,
        pitch set from an early IR run aiming at 2.5%.
-     - Sign-off ``ir`` on the routed database
+     - Sign-off ``ir`` of run 010: 4.84% with bumps at 40 um, 3.86% at
+       28 um, so still open (the grid beside the SLB macros limits it)
    * - DR-11
      - The plan counted 82,000 as synthesized cells, but the requirements count
        placed cells, which the tree and hold buffers raise by about 16,000.
      - medium
      - Placed count projected at the first synthesis and measured at the first
        placement, ``THREADS`` chosen to come nearest 82,000 placed cells.
-     - Runs 001 to 005 in the run table
+     - Runs 001 to 005 in the run table; run 010 places 77,069 cells at
+       ``THREADS`` = 4
    * - DR-12
      - The kit's macro models OR each write into the word, so March C- fails its
        first read and every overwrite leaves old ones.
