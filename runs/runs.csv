@@ -28,3 +28,7 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 008_landed_rtl_signoff,route,53.1,0.0,12.7,0,0,79481,24780,69.1
 009_scan_enable_eco,eco,41.0,0.0,13.9,0,0,79483,24780,69.1
 009_scan_enable_eco_signoff,eco,53.1,0.0,12.7,0,0,79483,24780,69.1
+010_reset_without_bypass,synthesis,,,,,,64866,22038,
+010_reset_without_bypass,route,25.9,0.0,12.9,0,0,77067,24577,68.9
+010_reset_without_bypass,eco,25.4,0.0,10.0,0,0,77069,24577,68.9
+010_reset_without_bypass_signoff,eco,36.1,0.0,9.7,0,0,77069,24577,68.9
