@@ -71,3 +71,40 @@ Router violations           0
 
 The outline is fixed from here on at the size this run derived: a core of 238.788 by
 149.31 um inside a die of 240.948 by 151.47 um (36,496 um2).
+
+Whole sign-off of run 010
+-------------------------
+
+``signoff run signoff/hron_mmu.toml -D layout=build/run010 --record`` (66 minutes, -j 6)
+passed 25 checks and failed three::
+
+  FAIL  mutants      fail all: 56.667 % (at least 85), 17 of 30 caught
+                     fail control: 45 % (at least 70), 9 of 20 caught
+  FAIL  ir           fail drop/VDD: 4.8414 % (at most 3), 33.9 mV at g_thread[2].u_slb.u_flags_ram.u_ram
+                     fail drop/VSS: 3.9986 % (at most 3), 28 mV at g_thread[2].u_slb.u_vsid_ram.u_ram
+  FAIL  clocks       fail port_skew/func/SS/clk: 0.048411 ns (at most 0.04165), u_pipe.slb_lookup_ea[571]
+  SIGNOFF FAIL hron_mmu (not signed off): 25 passed; failed: mutants, ir, clocks
+
+==========================  ===========================
+Figure                      Run 010, whole sign-off
+==========================  ===========================
+Setup slack (worst mode)    +35.7 ps
+Hold slack (worst mode)     +9.75 ps
+Synthesized cells           64,841
+Die area                    36,496 um2
+Power (workload, TT)        189.4 mW
+DRC, LVS, routing           pass
+gatesim                     22 of 22 runs pass
+==========================  ===========================
+
+A second ``--only power,ir`` run with bumps at a 28 um checkerboard (105 VDD and 102 VSS
+feed points against 48 and 54) gave 3.86% and 3.64%, at the same SLB macros. The drop is
+regional, cells beside those macros read the same voltage, and four times the feed points
+took only a point off, so the next fix is more metal in the grid below M7 in the thread band.
+
+The skew failure comes from the per-tile copies of the request EA (four per tile) that the
+SLB timing fix added: they take the EA from the port, so they count as port registers, yet
+they stand in the tiles, 30 of them more than 5% of the period from the mean arrival.
+
+Not done: a layout with a changed grid or with the EA copies placed by the port, and the
+directed tests that the mutation survivors need.
