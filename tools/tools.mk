@@ -33,7 +33,7 @@ timing: $(FLOW_OUT)/$(STAGE).odb
 
 # EQUIVALENCE
 # The final netlist against the RTL, with scan held off; only exit 0 passes.
-.PHONY: eqcheck
-eqcheck: $(FLOW_OUT)/final.odb
+.PHONY: equivalence
+equivalence: $(FLOW_OUT)/final.odb
 	EQ_TOP=$(TOP) EQ_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	bash tools/eqcheck.sh $(FLOW_OUT)/eqcheck $(FLOW_OUT)/final.v $(FLOW_OUT)/synth_stages $(RTL_FILES)
