@@ -38,7 +38,7 @@ $(FLOW_STAMPS)/final: $(FLOW_OUT)/eco.odb flow/setup.tcl flow/final.tcl FORCE
 
 # STAGES
 .PHONY: synth floorplan place cts route eco final gds flow check-floorplan check-floorplan-bad early-place picture \
-  signoff-quick scan-shift scan-shift-bad layout-checks layout-checks-bad ci-flow views eqcheck FORCE
+  signoff-quick scan-shift scan-shift-bad layout-checks layout-checks-bad ci-flow views equivalence FORCE
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
 place: $(FLOW_OUT)/place.odb
@@ -119,7 +119,7 @@ ci-flow:
 	$(MAKE) final
 	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) --early $(FLOW_OUT)/place.def --out build/signoff/early
 	$(MAKE) layout-checks layout-checks-bad
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) scan-shift scan-shift-bad
 
