@@ -22,7 +22,7 @@ step() {
 }
 
 # FUNCTION: design, bench, coverage and mutants by the sign-off command
-step function signoff run signoff/hron_mmu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step function signoff run signoff/hron_mmu.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # FOUR-STATE RESET CHECK, seen to fail on its bad case first
 step xcheck bash tests/xcheck.sh --self-test
