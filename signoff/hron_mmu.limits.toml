@@ -83,3 +83,7 @@ max = 7
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+[[goal]]
+figure = "die_area_um2"
+max = 36497
