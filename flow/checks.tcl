@@ -65,9 +65,9 @@ foreach net [$block getNets] {
     if {$unrouted <= 5} { lappend faults "net [$net getName] has no wire" }
   }
 }
-set wiring [check_wiring]
-if {$wiring > 0} { lappend faults "check_wiring finds $wiring faults" }
-detailed_route -check_only -output_drc $build/reports/checks_drc.rpt
+set wiring [count_wiring_faults]
+if {$wiring > 0} { lappend faults "the wiring check finds $wiring faults" }
+check_routing_rules $build/reports/checks_drc.rpt
 set markers 0
 if {[file exists $build/reports/checks_drc.rpt]} {
   set markers [llength [regexp -all -inline -line {^\s*violation type} [read [open $build/reports/checks_drc.rpt]]]]
@@ -82,7 +82,7 @@ if {[file exists signoff/pending]} {
     if {[regexp {^\s*(\S+)} $line -> key] && ![string match #* $key]} { lappend pending $key }
   }
 }
-extract_parasitics -for_timing
+extract_wires
 foreach mode $flow_modes {
   foreach {kind corner library check} {setup slow SS max hold fast FF min} {
     set slack [worst_slack -$check -scene ${mode}_$corner]

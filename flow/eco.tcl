@@ -11,27 +11,27 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # scan_en and test_mode are constant in every mode, and the timer reads no real slew on a
 # constant net: 0.11 ns on the scan_en tree where sign-off read 0.44 against 0.32. The case
 # analysis on both ports is taken off for a repair of limits, then the constraints are read again.
-extract_parasitics -for_timing
+extract_wires
 report_stage eco_before
 foreach mode $flow_modes {
   set_mode $mode
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
-repair_routed_timing -rounds 2 -skip_hold -design_args {-slew_margin 10}
+repair_on_extracted_wires -rounds 2 -hold 0 -slew_margin 10
 read_flow_sdc
 
 # REPAIR ON EXTRACTED WIRES
 # Each round extracts the routed wires, repairs setup and hold in every mode, routes the changed
 # nets again and keeps the round only if it gains. Hold aims 10 ps past the limit at the fast
 # corner, where sign-off's own extraction has read a few ps below the router's.
-extract_parasitics -for_timing
-repair_routed_timing -rounds 4 -setup_margin 3 -hold_margin 10
+extract_wires
+repair_on_extracted_wires -rounds 4 -setup_margin 3 -hold_margin 10
 
 # CHECKS
-detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
-check_wiring
+check_routing_rules $build/reports/eco_drc.rpt
+count_wiring_faults
 
-extract_parasitics -for_timing
+extract_wires
 report_stage eco
 write_db $build/eco.odb
 write_def $build/eco.def

@@ -12,7 +12,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build/reports/route_congestion.rpt
 estimate_parasitics -global_routing
-repair_design -case_ports -slew_margin 15
+repair_design_on_case_ports 15
 repair_timing -setup
 repair_timing -hold -hold_margin 15
 detailed_placement
@@ -23,9 +23,9 @@ report_stage global_route
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $build/reports/route_drc.rpt
-check_wiring
+count_wiring_faults
 
-extract_parasitics -for_timing
+extract_wires
 report_stage route
 write_db $build/route.odb
 write_def $build/route.def

@@ -3,6 +3,7 @@ set design hron_mmu
 set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
+source tools/hooks/layout.tcl
 
 # LIBRARIES
 # Setup is repaired at SS and hold at FF; the SRAMs have one typical view, used in both. The

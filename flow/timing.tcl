@@ -11,6 +11,6 @@ set_flow_rc
 if {$stage in {floorplan place cts}} {
   estimate_parasitics -placement
 } else {
-  extract_parasitics -for_timing
+  extract_wires
 }
 report_stage ${stage}_timing

@@ -10,14 +10,20 @@ Fix
 ---
 
 The ECO stage (``flow/eco.tcl``) now takes the case analysis off both ports in every mode,
-runs ``repair_routed_timing`` for limits alone with 10% of the slew limit in hand, and reads
-the constraints again before the usual repair of setup and hold. With the case analysis off,
-the flow counted 51 pins at or over their limits; ``repair_design`` resized four cells and
-added two buffers, and the changed nets were routed again in the same round::
+runs two rounds of the repair on extracted wires for limits, without hold repair and with 10%
+of the slew limit in hand, and reads the constraints again before the usual repair of setup
+and hold. With the case analysis off, the repair counted 51 pins at or over their limits.
+``repair_design`` resized four cells and added two buffers, the router wired the changed nets
+again in the same round, and the round was kept:
 
-  [INFO RCX-0910] Routed: setup slack 40.910, total 0.000, hold slack 13.902, pins at or over limits 51.
-  [INFO RSZ-0034] Found 4 slew violations.
-  [INFO RCX-0911] Round 1 kept: setup slack 40.910, total 0.000, hold slack 13.902, pins at or over limits 0.
+=================================  ==============  ==============
+Repair on extracted wires, SS/FF   Before round 1  After round 1
+=================================  ==============  ==============
+Setup slack                        40.910 ps       40.910 ps
+Setup TNS                          0               0
+Hold slack                         13.902 ps       13.902 ps
+Pins at or over limits             51              0
+=================================  ==============  ==============
 
 Results
 -------
@@ -40,4 +46,4 @@ simulation, and the floorplan and target check passes (SLVT 1.7%).
 
 Not finished when this was written: the clocks check of sign-off, which was still running
 after 40 minutes on both runs 008 and 009. The flow reports 59.6 ps between the earliest and
-latest clk registers, derates included (CTS-0928).
+latest clk registers, derates included, after the clock tree.
