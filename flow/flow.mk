@@ -144,6 +144,8 @@ views: $(FLOW_OUT)/final.gds
 	@ls $(VIEWS)
 
 # PICTURE
+# Cells coloured by unit and macros outlined, from the final DEF. A saved layout is drawn with
+# make picture FLOW_OUT=build/NAME -o build/NAME/final.odb, so that it is not built again.
 picture: $(FLOW_OUT)/final.odb
-	PICTURE_LEFS="$(PLATFORM_LEFS)" PICTURE_DEF=$(FLOW_OUT)/final.def PICTURE_PNG=doc/layout.png \
-	PICTURE_HIDE="M1 M2 V1 M8 M9 V7 V8" PICTURE_WIDTH=640 PICTURE_HEIGHT=410 klayout -zz -r flow/picture.py
+	PICTURE_LEFS="$(PLATFORM_LEFS)" PICTURE_DEF=$(FLOW_OUT)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 \
+	klayout -zz -r flow/picture.py
