@@ -37,3 +37,10 @@ timing: $(FLOW_OUT)/$(STAGE).odb
 equivalence: $(FLOW_OUT)/final.odb
 	EQ_TOP=$(TOP) EQ_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	bash tools/eqcheck.sh $(FLOW_OUT)/eqcheck $(FLOW_OUT)/final.v $(FLOW_OUT)/synth_stages $(RTL_FILES)
+
+# LOG EXCERPTS
+# The tools' version lines, stage summaries and final figures of one layout folder, into
+# tools/logs. make tool-logs FLOW_OUT=build/NAME LOG_RUN=NNN LOG_COMMIT=REV names a saved run.
+.PHONY: tool-logs
+tool-logs:
+	python3 tools/log_excerpts.py $(FLOW_OUT) tools/logs $(if $(LOG_RUN),--run $(LOG_RUN)) $(if $(LOG_COMMIT),--commit $(LOG_COMMIT))
