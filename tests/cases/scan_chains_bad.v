@@ -1,0 +1,47 @@
+module hron_mmu (clk, hclk, test_mode, scan_en, func_enable, scan_in, scan_out);
+ input clk;
+ input hclk;
+ input test_mode;
+ input scan_en;
+ input func_enable;
+ input [15:0] scan_in;
+ output [15:0] scan_out;
+
+ BUFx2_ASAP7_75t_R clk_buffer (.A(clk), .Y(clk_leaf));
+ BUFx2_ASAP7_75t_R scan_en_buffer (.A(scan_en), .Y(scan_en_leaf));
+ ICGx1_ASAP7_75t_R closed_gate (.CLK(clk_leaf), .ENA(func_enable), .SE(1'b0), .GCLK(gated_clk));
+
+ SDFHx1_ASAP7_75t_R c0_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[0]), .QN(c0_a_q));
+ SDFHx1_ASAP7_75t_R c0_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c0_a_q), .QN(scan_out[0]));
+ SDFHx1_ASAP7_75t_R c1_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[1]), .QN(c1_a_q));
+ SDFHx1_ASAP7_75t_R c1_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c1_a_q), .QN(scan_out[1]));
+ SDFHx1_ASAP7_75t_R c2_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[2]), .QN(c2_a_q));
+ SDFHx1_ASAP7_75t_R c2_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c2_a_q), .QN(scan_out[2]));
+ SDFHx1_ASAP7_75t_R c3_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[3]), .QN(c3_a_q));
+ SDFHx1_ASAP7_75t_R c3_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c3_unconnected), .QN(scan_out[3]));
+ SDFHx1_ASAP7_75t_R c4_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[4]), .QN(c4_a_q));
+ SDFHx1_ASAP7_75t_R c4_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c4_a_q), .QN(scan_out[4]));
+ SDFHx1_ASAP7_75t_R c5_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[5]), .QN(c5_a_q));
+ SDFHx1_ASAP7_75t_R c5_b (.CLK(clk_leaf), .D(1'b0), .SE(test_mode), .SI(c5_a_q), .QN(scan_out[5]));
+ SDFHx1_ASAP7_75t_R c6_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[6]), .QN(c6_a_q));
+ SDFHx1_ASAP7_75t_R c6_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c6_a_q), .QN(scan_out[6]));
+ SDFHx1_ASAP7_75t_R c7_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[7]), .QN(c7_a_q));
+ SDFHx1_ASAP7_75t_R c7_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c7_a_q), .QN(scan_out[7]));
+ SDFHx1_ASAP7_75t_R c8_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[8]), .QN(c8_a_q));
+ SDFHx1_ASAP7_75t_R c8_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c8_a_q), .QN(scan_out[8]));
+ SDFHx1_ASAP7_75t_R c9_a (.CLK(hclk), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[9]), .QN(c9_a_q));
+ SDFHx1_ASAP7_75t_R c9_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c9_a_q), .QN(scan_out[9]));
+ SDFHx1_ASAP7_75t_R c10_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[10]), .QN(c10_a_q));
+ SDFHx1_ASAP7_75t_R c10_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c10_a_q), .QN(scan_out[10]));
+ SDFHx1_ASAP7_75t_R c11_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[11]), .QN(c11_a_q));
+ SDFHx1_ASAP7_75t_R c11_b (.CLK(gated_clk), .D(1'b0), .SE(scan_en_leaf), .SI(c11_a_q), .QN(scan_out[11]));
+ SDFHx1_ASAP7_75t_R c12_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[12]), .QN(c12_a_q));
+ SDFHx1_ASAP7_75t_R c12_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c12_a_q), .QN(scan_out[12]));
+ SDFHx1_ASAP7_75t_R c13_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[13]), .QN(c13_a_q));
+ SDFHx1_ASAP7_75t_R c13_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c13_a_q), .QN(scan_out[13]));
+ SDFHx1_ASAP7_75t_R c14_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[14]), .QN(c14_a_q));
+ SDFHx1_ASAP7_75t_R c14_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c14_a_q), .QN(scan_out[14]));
+ SDFHx1_ASAP7_75t_R c15_a (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(scan_in[15]), .QN(c15_a_q));
+ SDFHx1_ASAP7_75t_R c15_b (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(c15_a_q), .QN(scan_out[15]));
+ SDFHx1_ASAP7_75t_R orphan (.CLK(clk_leaf), .D(1'b0), .SE(scan_en_leaf), .SI(1'b0), .QN(orphan_q));
+endmodule
