@@ -138,10 +138,7 @@ views: $(FLOW_OUT)/final.gds
 	cp constraints/*.sdc $(VIEWS)/sdc/
 	python3 scripts/scan_chains.py $(FLOW_OUT)/final.v --stitch $(FLOW_OUT)/reports/scan_chains.txt \
 	  --rst $(VIEWS)/scan_chains.rst --json $(VIEWS)/scan_chains.json --def $(VIEWS)/scan_chains.def
-	{ title="Memory BIST of $(TOP)"; echo "$$title"; echo "$$title" | sed 's/./=/g'; echo; \
-	  echo "Taken from the Hron-MMU interface, section Memory test."; \
-	  awk '/^Memory test$$/ {keep = 1; getline; next} keep && /^Resets$$/ {exit} keep' doc/interface.rst; } > $(VIEWS)/bist.rst
-	test -s $(VIEWS)/bist.rst
+	cp doc/memory_bist.rst $(VIEWS)/memory_bist.rst
 	@ls $(VIEWS)
 
 # PICTURE
