@@ -141,6 +141,18 @@ views: $(FLOW_OUT)/final.gds
 	cp doc/memory_bist.rst $(VIEWS)/memory_bist.rst
 	@ls $(VIEWS)
 
+# COLLAR PATHS
+# The functional paths into and out of every SRAM class at SS, in func and in bist, with what
+# the collars add. COLLAR_SPEF names extracted parasitics to read; without it the layout is
+# extracted here.
+COLLAR_SPEF ?=
+.PHONY: collar-paths
+collar-paths: $(FLOW_OUT)/final.odb
+	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	$(LAYOUT_ENV) FLOW_MODES="func bist" FLOW_CORNERS=slow COLLAR_SPEF=$(COLLAR_SPEF) $(LAYOUT) -exit flow/collar_paths.tcl \
+	  > $(FLOW_OUT)/logs/collar_paths.log 2>&1 || { tail -30 $(FLOW_OUT)/logs/collar_paths.log; exit 1; }
+	@grep -h "^collar_paths" $(FLOW_OUT)/logs/collar_paths.log
+
 # PICTURE
 # Cells coloured by unit and macros outlined, from the final DEF. A saved layout is drawn with
 # make picture FLOW_OUT=build/NAME -o build/NAME/final.odb, so that it is not built again.
