@@ -138,7 +138,7 @@ views: $(FLOW_OUT)/final.gds
 	cp constraints/*.sdc $(VIEWS)/sdc/
 	python3 scripts/scan_chains.py $(FLOW_OUT)/final.v --stitch $(FLOW_OUT)/reports/scan_chains.txt \
 	  --rst $(VIEWS)/scan_chains.rst --json $(VIEWS)/scan_chains.json --def $(VIEWS)/scan_chains.def
-	cp doc/memory_bist.rst $(VIEWS)/memory_bist.rst
+	cp doc/memory_bist.rst $(VIEWS)/bist.rst
 	@ls $(VIEWS)
 
 # COLLAR PATHS
