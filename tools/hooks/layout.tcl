@@ -1,7 +1,18 @@
 # EXTRACTION
+# Rules for the extractor, which the estimates before routing also follow.
+proc read_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
 # Parasitics of the routed metal, handed to the timer.
 proc extract_wires {} {
   extract_parasitics -for_timing
+}
+
+# CLOCK TREE
+# The tree with a bound on its skew in ps, the tree's own and a reserve for routing.
+proc build_clock_tree {max_skew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew
 }
 
 # REPAIR
