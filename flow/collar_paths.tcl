@@ -10,7 +10,7 @@ if {$spef ne ""} {
   read_spef $spef
 } else {
   set_flow_rc
-  extract_parasitics -for_timing
+  extract_wires
   set spef "extracted from $build/final.odb"
 }
 puts "collar_paths: layout $build/final.odb, parasitics $spef"
@@ -139,7 +139,7 @@ proc report_read {label end report} {
 }
 
 proc report_full {scene end} {
-  report_checks -scene $scene -path_delay max -from [get_property $end startpoint] -to [get_property $end endpoint] \
+  report_checks -scenes $scene -path_delay max -from [get_property $end startpoint] -to [get_property $end endpoint] \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $::build/reports/collar_paths.rpt
 }
 

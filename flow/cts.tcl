@@ -20,9 +20,9 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 # LVT buffers; the skew bound keeps the port registers near the mean arrival.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+build_clock_tree 20 -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -max_skew 20
+  -sink_clustering_enable
 
 # Leaf nets below a clock net, followed through buffers only.
 proc clock_leaves {net} {
@@ -43,9 +43,12 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Each SRAM joins the net that feeds the leaf buffer nearest its clock pin, one buffer above the
-# flops: its read data leave early for the logic behind them, and its inputs, which come straight
-# from registers, gain hold margin.
+# Each SRAM gets a buffer of its own on the net above the leaf buffer nearest its clock pin, so it
+# is clocked about one buffer ahead of the flops: its read data leave early for the logic behind
+# them, and its inputs, which come straight from registers, gain hold margin. Hung on that net
+# directly, two SRAM clock pins of 25 fF each slowed its driver, and the flops behind it arrived
+# up to 50 ps late (run 010).
+set macro_clock_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach entry $macro_clocks {
   lassign $entry inst net
   lassign [[$inst findITerm clk] getAvgXY] found x y
@@ -61,7 +64,24 @@ foreach entry $macro_clocks {
     }
   }
   if {$best eq ""} { error "cts: no register leaf under [$net getName] for [$inst getName]" }
-  [$inst findITerm clk] connect $best
+  set above ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} { set above [[[$iterm getInst] findITerm A] getNet] }
+  }
+  if {$above eq "" || $above eq "NULL"} { error "cts: no buffer drives [$best getName]" }
+
+  # The buffer sits beside the pin, on the side that faces the logic.
+  set name [string map {. _ [ _ ] _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $macro_clock_master clkbuf_macro_$name]
+  set clock_net [odb::dbNet_create $block clknet_macro_$name]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $above
+  [$buffer findITerm Y] connect $clock_net
+  [$inst findITerm clk] connect $clock_net
+  set box [$inst getBBox]
+  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -2000 : 2000}]
+  $buffer setLocation [expr {$x + $side}] $y
+  $buffer setPlacementStatus PLACED
 }
 
 # TIMING BEHIND THE TREE

@@ -23,17 +23,17 @@ endef
 
 $(FLOW_STAMPS)/synth: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/floorplan: $(FLOW_OUT)/synth.v $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/power.tcl FORCE
+$(FLOW_STAMPS)/floorplan: $(FLOW_OUT)/synth.v $(SDC_FILES) flow/setup.tcl tools/hooks/layout.tcl flow/scan.tcl flow/floorplan.tcl flow/power.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/place: $(FLOW_OUT)/floorplan.odb flow/setup.tcl flow/scan.tcl flow/place.tcl FORCE
+$(FLOW_STAMPS)/place: $(FLOW_OUT)/floorplan.odb flow/setup.tcl tools/hooks/layout.tcl flow/scan.tcl flow/place.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/cts: $(FLOW_OUT)/place.odb flow/setup.tcl flow/cts.tcl FORCE
+$(FLOW_STAMPS)/cts: $(FLOW_OUT)/place.odb flow/setup.tcl tools/hooks/layout.tcl flow/cts.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/route: $(FLOW_OUT)/cts.odb flow/setup.tcl flow/route.tcl FORCE
+$(FLOW_STAMPS)/route: $(FLOW_OUT)/cts.odb flow/setup.tcl tools/hooks/layout.tcl flow/route.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/eco: $(FLOW_OUT)/route.odb flow/setup.tcl flow/eco.tcl FORCE
+$(FLOW_STAMPS)/eco: $(FLOW_OUT)/route.odb flow/setup.tcl tools/hooks/layout.tcl flow/eco.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/final: $(FLOW_OUT)/eco.odb flow/setup.tcl flow/final.tcl FORCE
+$(FLOW_STAMPS)/final: $(FLOW_OUT)/eco.odb flow/setup.tcl tools/hooks/layout.tcl flow/final.tcl FORCE
 	$(content_stamp)
 
 # STAGES
@@ -124,18 +124,21 @@ ci-flow:
 	$(MAKE) scan-shift scan-shift-bad
 
 # VIEWS
-# Hand-off views of the final layout, each timing view written with one corner loaded.
+# Hand-off views of the final layout: the timing views of each corner in a session of their own,
+# then the SDC of every mode as the timer resolves it.
 VIEWS := $(FLOW_OUT)/views
+VIEW_CORNERS := slow typical fast
 views: $(FLOW_OUT)/final.gds
-	@mkdir -p $(VIEWS)
+	rm -rf $(VIEWS)/sdc
+	@mkdir -p $(VIEWS)/logs
 	cp $(FLOW_OUT)/final.gds $(VIEWS)/$(TOP).gds
 	cp $(FLOW_OUT)/final.v $(VIEWS)/$(TOP).v
-	for corner in slow typical fast; do \
-	  $(LAYOUT_ENV) FLOW_MODES=views FLOW_CORNERS=$$corner FLOW_VIEWS=$(VIEWS) $(LAYOUT) -exit flow/views.tcl \
-	    > $(FLOW_OUT)/logs/views_$$corner.log 2>&1 || { tail -30 $(FLOW_OUT)/logs/views_$$corner.log; exit 1; }; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(LAYOUT_ENV) FLOW_MODES=views FLOW_CORNERS=$$corner FLOW_VIEWS=$(VIEWS) FLOW_VIEWS_STEP=corner $(LAYOUT) -exit flow/views.tcl \
+	    > $(VIEWS)/logs/views_$$corner.log 2>&1 || { tail -30 $(VIEWS)/logs/views_$$corner.log; exit 1; }; \
 	done
-	mkdir -p $(VIEWS)/sdc
-	cp constraints/*.sdc $(VIEWS)/sdc/
+	$(LAYOUT_ENV) FLOW_CORNERS="$(VIEW_CORNERS)" FLOW_VIEWS=$(VIEWS) FLOW_VIEWS_STEP=constraints $(LAYOUT) -exit flow/views.tcl \
+	  > $(VIEWS)/logs/views_constraints.log 2>&1 || { tail -30 $(VIEWS)/logs/views_constraints.log; exit 1; }
 	python3 scripts/scan_chains.py $(FLOW_OUT)/final.v --stitch $(FLOW_OUT)/reports/scan_chains.txt \
 	  --rst $(VIEWS)/scan_chains.rst --json $(VIEWS)/scan_chains.json --def $(VIEWS)/scan_chains.def
 	cp doc/memory_bist.rst $(VIEWS)/bist.rst
@@ -152,6 +155,58 @@ collar-paths: $(FLOW_OUT)/final.odb
 	$(LAYOUT_ENV) FLOW_MODES="func bist" FLOW_CORNERS=slow COLLAR_SPEF=$(COLLAR_SPEF) $(LAYOUT) -exit flow/collar_paths.tcl \
 	  > $(FLOW_OUT)/logs/collar_paths.log 2>&1 || { tail -30 $(FLOW_OUT)/logs/collar_paths.log; exit 1; }
 	@grep -h "^collar_paths" $(FLOW_OUT)/logs/collar_paths.log
+
+# VIEW READ-BACK
+# OpenROAD reads each corner's timing model, every SDC against the final netlist and the SPEF,
+# and the abstract at typical; KLayout finds the abstract's pins in the GDS where the DEF has
+# them. Each session must end with its own verdict, so that a crash does not pass for it.
+.PHONY: views-check views-check-bad
+VIEWS_CHECK := build/views_check
+PYTHON_EXE ?= python3
+read_views = set -o pipefail; status=0; \
+  for corner in $(VIEW_CORNERS); do \
+    VIEWS_DIR=$(1) VIEWS_CORNER=$$corner VIEWS_TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
+      openroad -exit -no_init -threads $(TOOL_THREADS) flow/views_check.tcl > $(2)/views_$$corner.log 2>&1 || status=1; \
+    grep -q "^views_check: $$corner PASS" $(2)/views_$$corner.log || status=1; \
+    grep -h "^views_check" $(2)/views_$$corner.log || { echo "views_check: $$corner ended without a verdict"; tail -5 $(2)/views_$$corner.log; }; \
+  done; \
+  $(PYTHON_EXE) scripts/check_view_pins.py --lef $(1)/$(TOP).lef --def $(FLOW_OUT)/final.def --gds $(1)/$(TOP).gds \
+    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt > $(2)/view_pins.log 2>&1 || status=1; \
+  grep -q "^view_pins: PASS" $(2)/view_pins.log || status=1; \
+  grep -h "^view_pins" $(2)/view_pins.log || tail -5 $(2)/view_pins.log; \
+  test $$status -eq 0
+
+views-check:
+	@rm -rf $(VIEWS_CHECK)
+	@mkdir -p $(VIEWS_CHECK)
+	@($(call read_views,$(VIEWS),$(VIEWS_CHECK))) | tee $(VIEWS_CHECK)/summary.log
+
+# The bad views: an abstract 1.47 um short with three signal pins (one moved, one on another
+# layer, clk turned to an output) and VDD alone, on M8 under an obstruction; a functional SDC
+# that sources the sign-off helper and names a misspelt port and a module's pin; a SPEF of one
+# net; and the fast model in place of the slow one. Each must fail with its own message.
+VIEWS_BAD := $(VIEWS_CHECK)_bad
+VIEWS_BAD_MESSAGES := "slow: Liberty: the file holds library $(TOP)_fast" "slow: Liberty: nom_voltage" \
+  "typical: Liberty: clk tree paths" "SDC func: sources a file" "SDC func: names a path of this machine" \
+  "SDC func: unmatched object" "typical: SPEF: .* drivers with loads have no parasitics" \
+  "typical: LEF: 3 signal pins" "typical: LEF: 1 pins have another direction" \
+  "view_pins: FAULT LEF size" "view_pins: FAULT pin req_valid has moved" "view_pins: FAULT pin l2_req_valid is on M5" \
+  "view_pins: FAULT supply pin VDD: .* under an obstruction" "views_check: typical FAIL" "^view_pins: FAIL"
+views-check-bad:
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)/views/sdc
+	for file in $(TOP).v $(TOP).gds $(TOP)_typical.lib $(TOP)_fast.lib $(TOP)_slow.spef $(TOP)_fast.spef sdc/shift.sdc sdc/bist.sdc; do \
+	  ln -s $(abspath $(VIEWS))/$$file $(VIEWS_BAD)/views/$$file; \
+	done
+	ln -s $(abspath $(VIEWS))/$(TOP)_fast.lib $(VIEWS_BAD)/views/$(TOP)_slow.lib
+	cp tests/cases/views_bad.lef $(VIEWS_BAD)/views/$(TOP).lef
+	cp tests/cases/views_bad_func.sdc $(VIEWS_BAD)/views/sdc/func.sdc
+	cp tests/cases/views_bad.spef $(VIEWS_BAD)/views/$(TOP)_typical.spef
+	! ($(call read_views,$(VIEWS_BAD)/views,$(VIEWS_BAD))) > $(VIEWS_BAD)/summary.log
+	@for message in $(VIEWS_BAD_MESSAGES); do \
+	  grep -q "$$message" $(VIEWS_BAD)/summary.log || { echo "views_check missed: $$message"; exit 1; }; \
+	done
+	@echo "the view read-back fails on every bad view, as it must"
 
 # PICTURE
 # Cells coloured by unit and macros outlined, from the final DEF. A saved layout is drawn with

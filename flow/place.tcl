@@ -76,7 +76,7 @@ buffer_ports
 # and they are buffered by request. A quarter of each slew limit is kept in hand: repaired to
 # the limit itself, the routed scan_en tree read up to 0.365 ns against 0.32 at sign-off.
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 25
+repair_design_on_case_ports 25
 repair_timing -setup
 detailed_placement
 check_placement

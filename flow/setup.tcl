@@ -72,7 +72,7 @@ proc read_flow_sdc {} {
 proc set_flow_rc {} {
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
-  set_extraction_rules_file $::platform/rcx_patterns.rules
+  read_extraction_rules $::platform/rcx_patterns.rules
 }
 
 # Setup at the slow corner and hold at the fast one, for each mode; the summary line takes the
@@ -87,9 +87,9 @@ proc report_stage {stage} {
   set hold 1e9
   set modes {}
   foreach mode $::flow_modes {
-    report_checks -scene ${mode}_slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+    report_checks -scenes ${mode}_slow -path_delay max -group_path_count 20 -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 >> $::build/reports/${stage}_setup.rpt
-    report_checks -scene ${mode}_fast -path_delay min -group_path_count 10 -digits 1 >> $::build/reports/${stage}_hold.rpt
+    report_checks -scenes ${mode}_fast -path_delay min -group_path_count 10 -digits 1 >> $::build/reports/${stage}_hold.rpt
     set mode_wns [worst_slack -max -scene ${mode}_slow]
     set mode_tns [total_negative_slack -max -scene ${mode}_slow]
     set mode_hold [worst_slack -min -scene ${mode}_fast]
