@@ -474,7 +474,10 @@ afterwards. SLB and TLB contents are lost: after the test every request takes
 a segment fault until software writes the SLB again. When the march ends,
 BIST_STATUS.done is set and BIST_STATUS.fail is set if any macro failed, with
 the macro's bit in BIST_FAIL_LARGE or BIST_FAIL_SMALL. A new start clears
-done, fail and both fail registers by the time busy reads as set. The test
+done, fail and both fail registers by the time busy reads as set. Done is set
+while the snoop filter is still being cleared (step 4), so a start written
+then is kept: busy reads as set once it has crossed, and the test begins when
+the clearing ends. The test
 takes under 20,000 ``clk`` cycles. The ``check`` bit makes every macro fail, which shows
 that the fail flags work.
 

@@ -50,6 +50,7 @@ module unit_control
   logic   clearing;                          // sweep of an invalidate all still running
   logic   drained;
   logic   invalidate_event;
+  logic   bist_again;                        // start that came during the closing sweep
 
   assign drained = ~pipe_busy & reload_idle & rc_empty & snoop_idle & ~sweep_busy;
   assign invalidate_event = invalidate_all | table_changed;
@@ -115,13 +116,28 @@ module unit_control
         end
         SWEEPING: begin
           if (!sweep_busy && !sweep_request) begin
-            phase <= RUNNING;
+            phase <= (bist_again || bist_request) ? DRAINING : RUNNING;
           end
         end
         default: begin
           phase <= RUNNING;
         end
       endcase
+    end
+  end
+
+  // START DURING THE CLOSING SWEEP
+  // Done is reported when the march ends, while the filter sweep still runs, so software can
+  // start the next test then. The start is kept and taken when the sweep ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_again <= 1'b0;
+    end
+    else if (phase == SWEEPING) begin
+      bist_again <= bist_again | bist_request;
+    end
+    else begin
+      bist_again <= 1'b0;
     end
   end
 
@@ -143,7 +159,7 @@ module unit_control
   assign credits_enable = started;
   assign accept_enable = started & (phase == RUNNING) & ~bist_request;
   assign mgmt_enable = accept_enable & ~clearing & ~invalidate_event;
-  assign bist_busy = (phase != RUNNING) & (phase != SWEEPING);
+  assign bist_busy = ((phase != RUNNING) & (phase != SWEEPING)) | bist_again;
   assign bist_mode = (phase == CLEARING) | (phase == MARCH_START) | (phase == MARCHING);
 
   // ASSERTIONS
