@@ -812,6 +812,136 @@
     foreach (batch[index]) snoop_each_and_refetch(batch[index], 1, "snoop after TLB invalidate all");
   endtask
 
+  // Page of a segment in a given TLB set. The segment's own bytes of the set hash are
+  // cancelled by EA[19:12], and EA[27:20] numbers the page within the set.
+  function automatic int page_in_set(int segment, int set, int number, bit referenced, bit changed);
+    logic [7:0] offset = tlb_set(make_vpn(segments[segment].entry, page_ea(segment, {12'h0, 8'(number), 8'h00})));
+    return add_page_at(segment, page_ea(segment, {12'h0, 8'(number), 8'(set) ^ offset}), 2'b10, 0, referenced, changed, 0,
+                       0);
+  endfunction
+
+  function automatic int reads_since(realtime since);
+    int count = 0;
+    foreach (l2_reads[index]) if (l2_reads[index].taken >= since) count++;
+    return count;
+  endfunction
+
+  function automatic int stores_since(realtime since);
+    int count = 0;
+    foreach (rc_stores[index]) if (rc_stores[index].taken >= since) count++;
+    return count;
+  endfunction
+
+  // Every page of the list got exactly one R/C store since the time, with the given byte enables.
+  function automatic void expect_one_store_each(int list[$], realtime since, logic [7:0] strobes, string what);
+    int count[logic [52:0]];
+    int bad = 0;
+    foreach (rc_stores[index]) begin
+      if (rc_stores[index].taken < since) continue;
+      if (rc_stores[index].strobes != strobes) bad++;
+      if (!count.exists(rc_stores[index].address)) count[rc_stores[index].address] = 0;
+      count[rc_stores[index].address]++;
+    end
+    if (bad != 0) fail($sformatf("%s: %0d R/C stores with byte enables other than %b", what, bad, strobes));
+    foreach (list[index]) begin
+      logic [52:0] address = rc_address(pages[list[index]].group, pages[list[index]].slot);
+      int seen = count.exists(address) ? count[address] : 0;
+      if (seen != 1) fail($sformatf("%s: %0d R/C stores to the PTE of page %0d (set %h), expected one", what, seen,
+                                    list[index], tlb_set(pages[list[index]].vpn)));
+    end
+    if (stores_since(since) != list.size())
+      fail($sformatf("%s: %0d R/C stores for %0d pages", what, stores_since(since), list.size()));
+  endfunction
+
+  // Every page of the list hits: no L2 read and no R/C store since the time.
+  function automatic void expect_all_hit(int list[$], realtime since, string what);
+    foreach (list[index]) begin
+      if (reads_of(pages[list[index]].group, since) != 0)
+        fail($sformatf("%s: page %0d (set %h) was read from L2, its entry was lost", what, list[index],
+                       tlb_set(pages[list[index]].vpn)));
+    end
+    if (reads_since(since) != 0) fail($sformatf("%s: %0d L2 reads", what, reads_since(since)));
+    if (stores_since(since) != 0) fail($sformatf("%s: %0d R/C stores for entries whose R and C were set", what,
+                                                 stores_since(since)));
+  endfunction
+
+  task automatic issue_all(int list[$], logic [4:0] req_type);
+    foreach (list[index]) issue(list[index], req_type);
+    wait_quiet(40000);
+  endtask
+
+  // Every way of every set is filled, hit, replaced, marked referenced and changed, and
+  // removed by a snoop. Fills of an empty set take its four ways, and four more fills replace
+  // all four by the round-robin pointer, whatever it held before. Pages go in way order, so
+  // that two fills of one set are never in the pipeline together and neighbours in the
+  // pipeline share a way. The four ways take a segment each, with VSIDs that differ in pairs
+  // of bits that cancel in the set hash and lie above the group index, so that the four pages
+  // of a set share one group and one snoop removes them all.
+  task automatic every_tlb_entry();
+    int way_segment[4];
+    int older[$];
+    int newer[$];
+    realtime start;
+    way_segment[0] = add_segment(0, 20, 0, 0, 0, 0);
+    way_segment[1] = sibling_segment(way_segment[0], 21, (46'd1 << 16) | (46'd1 << 24));
+    way_segment[2] = sibling_segment(way_segment[0], 22, (46'd1 << 17) | (46'd1 << 25));
+    way_segment[3] = sibling_segment(way_segment[0], 23, (46'd3 << 16) | (46'd3 << 24));
+    foreach (way_segment[way]) load_segment(way_segment[way]);
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 256; set++) begin
+        older.push_back(page_in_set(way_segment[way], set, 0, 0, 1));
+        newer.push_back(page_in_set(way_segment[way], set, 1, 1, 0));
+      end
+    end
+    foreach (older[index]) begin
+      if (older[index] < 0 || newer[index] < 0 || tlb_set(pages[older[index]].vpn) != index % 256
+          || tlb_set(pages[newer[index]].vpn) != index % 256
+          || pages[newer[index]].group != pages[newer[index % 256]].group) begin
+        fail("every TLB entry: bench built the pages wrongly");
+        return;
+      end
+    end
+    mgmt(OP_TLB_INVALIDATE_ALL, 0, '0);
+    u_l2.latency_min = 1;
+    u_l2.latency_max = 3;
+    u_l2.beat_gap_max = 0;
+
+    // Four fills into each empty set; each replay sets R
+    start = $realtime;
+    issue_all(older, LOAD);
+    expect_one_store_each(older, start, 8'h80, "fills of empty sets");
+    start = $realtime;
+    issue_all(older, LOAD);
+    expect_all_hit(older, start, "four pages in each set");
+
+    // Four more fills into each full set replace all four ways
+    start = $realtime;
+    issue_all(newer, LOAD);
+    if (stores_since(start) != 0) fail("replacing fills: R/C store for pages with R set");
+    start = $realtime;
+    issue_all(newer, LOAD);
+    expect_all_hit(newer, start, "four replacing pages in each set");
+
+    // C of every entry
+    start = $realtime;
+    issue_all(newer, STORE);
+    expect_one_store_each(newer, start, 8'h40, "first store to each entry");
+    start = $realtime;
+    issue_all(newer, STORE);
+    expect_all_hit(newer, start, "second store to each entry");
+
+    // A snoop of each group removes the four entries of its set
+    foreach (newer[index]) rewrite_page(newer[index], 0, 2'b10, 1, 1);
+    for (int set = 0; set < 256; set++) snoop({pages[newer[set]].group, 7'b0}, 0, 0);
+    wait_snoops(40000);
+    start = $realtime;
+    issue_all(newer, LOAD);
+    foreach (newer[index]) expect_refetch(newer[index], start, "lookup after a snoop of each entry's group");
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 20;
+    u_l2.beat_gap_max = 3;
+  endtask
+
   task automatic test_reload();
     int fault_page;
     int error_page;
@@ -819,7 +949,7 @@
     int page;
     realtime start;
     logic [48:0] secondary_group;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 100000;
     standard_setup(1, thread_count(5), THREADS < 5 ? 2 : 1, 2);
     warm_all();
 
@@ -917,6 +1047,7 @@
     rc_store_holds_reload();
 
     invalidate_all_with_landing_reloads();
+    every_tlb_entry();
   endtask
 
   // MANAGEMENT, PROTECTION, REGISTERS

@@ -245,6 +245,7 @@ package hron_mmu_tb_pkg;
   } l2_read_t;
 
   l2_read_t l2_reads[$];
+  int l2_error_reads[$];         // indexes of the reads with a bad beat
 
   function automatic int reads_of(logic [48:0] group, realtime since);
     int count = 0;

@@ -131,6 +131,7 @@ module l2_agent
       entry.error = read.error_beat >= 0;
       l2_reads.push_back(entry);
       read.log_index = l2_reads.size() - 1;
+      if (entry.error) l2_error_reads.push_back(read.log_index);
       reads.push_back(read);
     end
     l2_req_ready <= !hold_requests && (ready_pct >= 100 || pick(1, 100) <= ready_pct);

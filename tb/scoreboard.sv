@@ -106,6 +106,7 @@ module scoreboard
   realtime cut[logic [7:0]];
   access_t accesses[$];
   bit seen_vpn[logic [61:0]];
+  logic [61:0] vpn_order[$];     // seen_vpn in order of first use
 
   longint cycle = 0;
   bit trace_ahb = $test$plusargs("trace_ahb");
@@ -149,8 +150,9 @@ module scoreboard
   real period_ns = 0.833;
 
   function automatic bit machine_check_allowed(logic [48:0] group, request_t request, realtime answered);
-    foreach (l2_reads[index]) begin
-      if (l2_reads[index].error && l2_reads[index].group == group && l2_reads[index].taken <= answered
+    foreach (l2_error_reads[number]) begin
+      int index = l2_error_reads[number];
+      if (l2_reads[index].group == group && l2_reads[index].taken <= answered
           && l2_reads[index].last_beat >= request.accepted - 40.0 * period_ns) return 1;
     end
     return 0;
@@ -219,15 +221,28 @@ module scoreboard
     end
   endfunction
 
-  // A group that some accepted request could have hashed to.
+  // A group that some accepted request could have hashed to. The groups of every seen VPN
+  // under every configuration are kept in a table, which grows with both lists.
+  bit expected_groups[logic [48:0]];
+  int configs_covered = 0;
+  int vpns_covered = 0;
+
+  function automatic void add_groups(table_config_t cfg, logic [61:0] vpn);
+    expected_groups[group_address(cfg, group_hash(vpn, 0))] = 1;
+    expected_groups[group_address(cfg, group_hash(vpn, 1))] = 1;
+  endfunction
+
   function automatic bit group_expected(logic [48:0] group);
-    foreach (configs.list[config_index]) begin
-      table_config_t cfg = configs.list[config_index].cfg;
-      foreach (seen_vpn[vpn]) begin
-        if (group_address(cfg, group_hash(vpn, 0)) == group || group_address(cfg, group_hash(vpn, 1)) == group) return 1;
-      end
+    for (int index = vpns_covered; index < vpn_order.size(); index++) begin
+      for (int config_index = 0; config_index < configs_covered; config_index++)
+        add_groups(configs.list[config_index].cfg, vpn_order[index]);
     end
-    return 0;
+    vpns_covered = vpn_order.size();
+    for (int config_index = configs_covered; config_index < configs.list.size(); config_index++) begin
+      foreach (vpn_order[index]) add_groups(configs.list[config_index].cfg, vpn_order[index]);
+    end
+    configs_covered = configs.list.size();
+    return expected_groups.exists(group);
   endfunction
 
   // RESPONSE CHECK
@@ -319,25 +334,28 @@ module scoreboard
     rc_stores.push_back(store);
   endfunction
 
-  // Every store must belong to an access without a fault that used its PTE.
+  // Every store must belong to an access without a fault that used its PTE, accepted no later
+  // than the store.
   function automatic void check_stores_explained();
+    realtime first_use[logic [52:0]];
+    realtime first_store_use[logic [52:0]];
+    foreach (accesses[a]) begin
+      foreach (accesses[a].groups[g]) begin
+        logic [52:0] address = rc_address(accesses[a].groups[g], accesses[a].slots[g]);
+        realtime accepted = accesses[a].request.accepted;
+        if (!first_use.exists(address) || accepted < first_use[address]) first_use[address] = accepted;
+        if (accesses[a].request.req_type[TYPE_STORE]
+            && (!first_store_use.exists(address) || accepted < first_store_use[address]))
+          first_store_use[address] = accepted;
+      end
+    end
     foreach (rc_stores[index]) begin
       rc_store_t store = rc_stores[index];
-      bit found_access = 0;
-      bit found_store_access = 0;
-      foreach (accesses[a]) begin
-        if (accesses[a].request.accepted > store.taken) continue;
-        foreach (accesses[a].groups[g]) begin
-          if (rc_address(accesses[a].groups[g], accesses[a].slots[g]) == store.address) begin
-            found_access = 1;
-            if (accesses[a].request.req_type[TYPE_STORE]) found_store_access = 1;
-          end
-        end
-      end
-      if (!found_access)
+      if (!first_use.exists(store.address) || first_use[store.address] > store.taken)
         fail($sformatf("R/C store at %0t to %h matches no translated access without fault that used the PTE",
                        store.taken, store.address));
-      else if (store.strobes[6] && !found_store_access)
+      else if (store.strobes[6]
+               && (!first_store_use.exists(store.address) || first_store_use[store.address] > store.taken))
         fail($sformatf("R/C store at %0t to %h sets C but no store access used the PTE", store.taken, store.address));
     end
   endfunction
@@ -464,7 +482,10 @@ module scoreboard
       request.vpn = make_vpn(request.entry, req_ea);
       if (bist_active) fail($sformatf("request tag %0d accepted during memory BIST", req_tag));
       if (outstanding.exists(req_tag)) fail($sformatf("bench reused outstanding tag %0d", req_tag));
-      if (!req_type[TYPE_REAL] && request.segment >= 0) seen_vpn[request.vpn] = 1;
+      if (!req_type[TYPE_REAL] && request.segment >= 0 && !seen_vpn.exists(request.vpn)) begin
+        seen_vpn[request.vpn] = 1;
+        vpn_order.push_back(request.vpn);
+      end
       outstanding[req_tag] = request;
       cut.delete(req_tag);
       accepted_count++;
