@@ -282,18 +282,76 @@ at each macro input. The thread band was 56.8% dense at global placement
 Clock tree
 ----------
 
-``clk`` and ``hclk`` each get a buffered tree. The macros' clock pins are taken
-off the clock net before the tree is built and hung on the register tree one
-level above the leaves afterwards, so a macro is clocked with its flops rather
-than on a tree of its own (run 003). Hold is repaired at the fast corner after
-the tree and again after global routing, and ``scan_en`` gets a buffer tree of
-its own.
+``clk`` and ``hclk`` each get a buffered tree of LVT buffers, built with a
+skew bound of 20 ps. The macros' clock pins are taken off the clock net before
+the tree is built, or the builder gives them a tree of their own that arrives
+well before the flops (run 003). Afterwards each macro gets a BUFx4 of its own,
+driven from the net above the leaf buffer nearest its clock pin, so it is
+clocked with the flops around it. In run 010 the pins were hung on that net
+directly: two 25 fF macro pins on one BUFx8 made it 20 ps slower, and the
+flops of its five leaves, among them the thread tiles' EA copies, arrived up
+to 50 ps after the mean. Those are port registers, so port skew failed at 48.4
+ps against its 41.65 ps bound (run 011 record).
+
+Hold is repaired at the fast corner after the tree and again after global
+routing, and ``scan_en`` gets a buffer tree of its own.
 
 Power
 -----
 
-M1 rails and M2 followpins carry the cell supply. Straps on M5 and M6 and M7
-straps join the rows to a mesh on M8 and M9, which carry no signal. Macros
-join through a grid on M5. Static IR drop is held to 3% per rail, with the
-requirements' estimates of 4.0 mW per 256x64 macro and 1.2 mW per 32x46
-macro: 17 x 4.0 + 8 x 1.2 = 77.6 mW of macros alone at four threads.
+The block draws 122.7 mW at TT on the workload (run 011): 95.3 mW in the
+macros, 16.4 mW in the flops, 7.8 mW in the clock tree and 3.3 mW in the rest
+of the logic. The requirements give 4.0 mW per 256x64 macro and 1.2 mW per 32x46
+macro as estimates. The macros' Liberty already charges 1.345 pJ on every
+clock edge, enabled or not, plus 0.13 mW of leakage, 3.37 mW on the workload,
+and sign-off adds its configured macro power to that. So each 256x64 macro gets
+0.65 mW more, to reach 4.0 mW, and the 32x46 macro gets nothing: its Liberty
+figure alone is 2.8 times the estimate, and the thread band is judged with it.
+Run 010 had added the full estimates on top of the Liberty (189 mW in all).
+
+At 0.7 V that is 176 mA per rail. The limit of 3% is 21 mV per rail for the
+block alone; the parent's grid drop adds to it.
+
+Feed
+~~~~
+
+The package is assumed to place bumps in a 28 um checkerboard (9 by 5 over the
+die, 23 VDD and 22 VSS) with 16 um pads, each pad joining every M9 strap of its
+rail under it. The pitch was set from the first IR runs of run 010, in which 40
+um bumps gave 4.84% and 28 um 3.86%, and it is not made denser: further gains
+come from the grid. ``scripts/bumps.py`` writes the feed points from the routed
+DEF into ``signoff/bumps.toml``.
+
+Grid
+~~~~
+
+M1 rails and M2 followpins carry the cell supply. M5 and M6 straps at 5.4 um
+feed the rows, M7 straps join M6 to a mesh on M8 and M9, which carry no
+signal, and the macros' M4 supply bars join M6 through M5 straps at 2.16 um
+over each macro.
+
+The worst drop sits at the 32x46 macros in the thread band, where a flags and
+a VSID macro stand together and draw 9.6 mA within 25 um. The current maps of
+run 010 show where it accrued: a macro's current rises through its M5 straps
+and then runs along M6 (horizontal, 0.288 um) to the nearest M7 strap, up to
+5.4 um away at the old M7 pitch of 10.8 um. That run along M6 carried up to
+1.8 mA per strap and gave about 12 mV, and the M9 straps (1.6 um at a pitch
+of 10.8 um, 30% of the area, 0.4 ohm a square) gave about 6 mV between the
+bumps. The grid was sized from those figures:
+
+======  ==================  ==================  ==========================
+Layer   Run 010             Run 011             Reason
+======  ==================  ==================  ==========================
+M6      0.288 um, 5.4 um    unchanged           carries signals, 116 mm
+                                                of them
+M7      0.544 um, 10.8 um   0.544 um, 5.4 um    halves the run along M6
+                                                to the next M7 strap
+M8      1.6 um, 10.8 um     1.9 um, 6.2 um      61% of the area, 2.1 times
+M9      1.6 um, 10.8 um     1.9 um, 6.2 um      the conductance; 2 um is
+                                                the widest M8 or M9 and 1
+                                                um the wide-metal spacing
+======  ==================  ==================  ==========================
+
+The denser M7 costs tracks on the least used signal layer (45 mm of wire in
+run 010). With the grid of run 011 the drop is 1.36% on VDD and 1.58% on VSS,
+both at the thread band's 32x46 macros.

@@ -30,10 +30,14 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram_32x46"
 model = ["sim/fakeram_32x46.sv"]
 
+# MACRO POWER
+# The specification's estimates are 4.0 mW for a 256x64 macro and 1.2 mW for a 32x46 macro.
+# The macros' Liberty already charges 1.345 pJ on each clock edge and 0.13 mW of leakage,
+# 3.36 to 3.41 mW on the workload, and macro_mw is added to that. The 256x64 gets the
+# difference to 4.0 mW. The 32x46 gets no entry: its Liberty figure alone is above 1.2 mW.
 [power]
 mode = "func"
-macro_mw.fakeram_256x64 = 4.0
-macro_mw.fakeram_32x46 = 1.2
+macro_mw.fakeram_256x64 = 0.65
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
