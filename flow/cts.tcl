@@ -43,11 +43,10 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Each SRAM gets a buffer of its own on the net above the leaf buffer nearest its clock pin, so it
-# is clocked about one buffer ahead of the flops: its read data leave early for the logic behind
-# them, and its inputs, which come straight from registers, gain hold margin. Hung on that net
-# directly, two SRAM clock pins of 25 fF each slowed its driver, and the flops behind it arrived
-# up to 50 ps late (run 010).
+# Each SRAM gets a buffer of its own on the net above the leaf buffer nearest its clock pin, so
+# it is clocked with the flops around it (run 011: 225 to 249 ps at SS, flops 235 ps on average).
+# Hung on that net directly, two SRAM clock pins of 25 fF each slowed its driver, and the flops
+# behind it arrived up to 50 ps late (run 010).
 set macro_clock_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach entry $macro_clocks {
   lassign $entry inst net
@@ -71,7 +70,7 @@ foreach entry $macro_clocks {
   if {$above eq "" || $above eq "NULL"} { error "cts: no buffer drives [$best getName]" }
 
   # The buffer sits beside the pin, on the side that faces the logic.
-  set name [string map {. _ [ _ ] _} [$inst getName]]
+  regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ name
   set buffer [odb::dbInst_create $block $macro_clock_master clkbuf_macro_$name]
   set clock_net [odb::dbNet_create $block clknet_macro_$name]
   $clock_net setSigType CLOCK
