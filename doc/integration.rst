@@ -1,71 +1,338 @@
 Hron-MMU integration notes
 ==========================
 
-These notes are for the core and chip integrators. The ports and registers are
-specified in the Hron-MMU interface note, and the views are built by
-``make views``.
+``hron_mmu`` is the hashed page-table translation unit of one server core, hardened as one
+flat ASAP7 block of 240.948 by 151.47 um with 25 SRAM macros (``THREADS`` = 4). The core's
+load-store and fetch logic sits to the west. L2 and the snoop sender sit to the east, and
+the AHB-Lite fabric and the tester reach the block from the south. The ports, registers and
+ordering rules are specified in the Hron-MMU interface note. These notes give what the
+parent needs to place, power, clock and test the block, and the rules that its neighbours
+must keep.
+
+The block is not signed off yet. The open items and their figures are kept in the status of
+the Hron-MMU README. Every figure below names the layout run that it comes from.
+
+Normal operation
+----------------
+
+After both resets have ended, the unit clears its snoop filter and takes a copy of the
+registers from the ``hclk`` side, which takes about 260 ``clk`` cycles. It then raises
+``req_ready`` and ``mgmt_ready`` and returns its 8 snoop credits. From then on:
+
+- The core offers one request per cycle on the west edge. A TLB hit is answered 7 cycles
+  after it is accepted, and ``rsp_valid`` has no ready. Misses are answered later, out of
+  request order, and ``rsp_tag`` identifies them.
+- A miss sends one PTEG read to L2 on the east edge, and L2 returns four 256-bit beats.
+- A translation that sets R or C sends an 8-byte R/C store to L2, which acknowledges it
+  once it is ordered.
+- The snoop sender sends a snoop for every ordered write to a page-table line, and the
+  unit returns one credit pulse for each.
+- Software writes the table base, size and partition over AHB-Lite and polls
+  CONFIG_STATUS until the copy to ``clk`` is done.
 
 Hand-off views
 --------------
 
-=====================  ===============================================
-View                   Use
-=====================  ===============================================
-GDS                    layout of the block
-LEF                    abstract with pin placement, M1 to M7 signals
-Liberty                timing model for the slow, typical and fast corners
-Netlist                routed, scan-stitched netlist
-SPEF                   extracted parasitics for each corner
-SDC                    constraints for the ``func``, ``shift`` and ``bist`` modes
-Scan description       16 chains, their ports, lengths and inversions
-BIST description       registers, run time and fail-flag order
-=====================  ===============================================
+``make views`` writes the views from the final database of a layout into ``views/`` beside
+it, with a ``notes.rst`` that states how each was written. ``make views-check`` reads them
+back.
+
+==========================================  ==================================================
+View                                        Contents
+==========================================  ==================================================
+``hron_mmu.gds``                            layout, with the SRAMs as empty cells
+``hron_mmu.lef``                            abstract: outline, signal pins on M4 and M5, VDD
+                                            and VSS on M9, obstructions by layer
+``hron_mmu.v``                              routed netlist with the scan chains stitched
+``hron_mmu_{slow,typical,fast}.lib``        timing models of the ``func`` mode
+``hron_mmu_{slow,typical,fast}.spef``       parasitics of the routed layout
+``sdc/{func,shift,bist}.sdc``               constraints of each mode, written by the timer
+``scan_chains.rst``, ``.json``, ``.def``    scan description: chains, ports, flop order,
+                                            lockup latch and inversions
+``bist.rst``                                the Hron-MMU memory BIST note
+==========================================  ==================================================
+
+Pins
+----
+
+Signal pins stand on the edge that faces their neighbour: requests, responses and the
+management port on the west, the L2 reload, R/C stores and snoops on the east, and
+AHB-Lite, clocks, resets and test pins on the south. West and east pins are on M4 and
+south pins on M5, at least two tracks (0.096 um) apart. The placer orders the pins of an
+edge by the netlist. Interfaces of one edge therefore interleave, and their positions
+along the edge move from one layout to the next. The parent takes the positions from the
+LEF of the views that it is given, and the edges and layers from the table below.
+
+The table is printed by ``scripts/pin_table.py`` from the routed DEF of a layout
+(``python3 scripts/pin_table.py FLOW_OUT/final.def``). The script stops with an error on a
+DEF without pins (``tests/cases/pin_table_no_pins.def``), on a pin that belongs to no
+interface and on an interface that spans two edges. Its output for run 011:
+
+Pins of ``build/run011/final.def``, a die of 240.948 by 151.470 um.
+
+=================  =====  =====  ========  ===================  =========  ============
+Interface          Edge   Layer  In / out  Span (um)            Min pitch  Median pitch
+=================  =====  =====  ========  ===================  =========  ============
+Request            west   M4     81 / 1    y 27.948 to 69.228   0.096      0.192
+Response           west   M4     0 / 73    y 4.140 to 65.100    0.096      0.384
+Management         west   M4     134 / 1   y 2.028 to 94.860    0.096      0.192
+L2 reload          east   M4     263 / 52  y 2.124 to 96.204    0.096      0.192
+R/C stores         east   M4     5 / 129   y 3.564 to 108.588   0.096      0.384
+Snoops             east   M4     58 / 1    y 2.028 to 57.324    0.096      0.480
+AHB-Lite           south  M5     52 / 34   x 2.124 to 187.020   0.096      0.096
+Clocks and resets  south  M5     4 / 0     x 26.412 to 171.180  13.440     41.280
+Test               south  M5     18 / 16   x 2.028 to 225.036   0.096      4.224
+=================  =====  =====  ========  ===================  =========  ============
+
+=============  =====  =====  ===========
+Pin            Edge   Layer  Centre (um)
+=============  =====  =====  ===========
+``clk``        south  M5     x 116.460
+``rst_n``      south  M5     x 26.412
+``hclk``       south  M5     x 171.180
+``hresetn``    south  M5     x 157.740
+``test_mode``  south  M5     x 91.404
+``scan_en``    south  M5     x 95.628
+=============  =====  =====  ===========
+
+===  =====  ========  =====  ==========  ==========  ==================  ================
+Net  Layer  Straps    Count  Width (um)  Pitch (um)  Centres (um)        Length (um)
+===  =====  ========  =====  ==========  ==========  ==================  ================
+VDD  M9     vertical  38     1.9         6.2         x 5.180 to 234.580  1.071 to 150.399
+VSS  M9     vertical  39     1.9         6.2         x 2.080 to 237.680  1.071 to 150.399
+===  =====  ========  =====  ==========  ==========  ==================  ================
+
+"In / out" counts input and output pins. The span and the pitches are measured between pin
+centres along the edge. Run 010, from which the README's figures come, has the same edges,
+layers and pin counts, with other positions along each edge.
+
+Budgets at the pins
+~~~~~~~~~~~~~~~~~~~
+
+Every port is registered at the edge of the block. The block was closed with the external
+delays below, counted from the mean clock arrival at its port registers, with a BUFx2
+driving every input and 10 fF on every output. The parent's logic on each side must fit
+within them. Hold was closed with a minimum external delay of zero on every port.
+
+=============================  =====  ======================  ======================
+Pins                           Clock  Input (ps)              Output (ps)
+=============================  =====  ======================  ======================
+West: ``req_*``, ``mgmt_*``,   clk    330                     375
+``rsp_*``
+East: ``l2_*``, ``rc_*``,      clk    455                     455
+``snp_*``
+South: ``ahb_*``               hclk   625                     625
+South: ``scan_in*``,           clk    416.5 (func, bist),     416.5 (func, bist),
+``scan_out*``                         5,000 (shift)           5,000 (shift)
+=============================  =====  ======================  ======================
+
+``rst_n`` and ``hresetn`` are asynchronous at the pin. Inside the block each is bounded at
+one period of its clock from the pin to its synchronizer.
+
+Supply
+------
+
+VDD and VSS are pins on M9, the top layer of the block's mesh. Their straps run north to
+south over the whole height of the die, and the table under Pins gives their positions for
+run 011. The straps are 1.9 um wide and stand every 6.2 um on each net, with VDD and VSS
+alternating 3.1 um apart. Run 010 had 1.6 um straps every 10.8 um. M9 carries no signal,
+and the abstract leaves it free of obstructions, so the parent can join the straps anywhere
+along their length.
+
+The figures below come from sign-off's power and static IR analysis of run 011
+(``build/signoff/ir011``), on its workload in the ``func`` mode at TT, 0.70 V.
+
+==================================  ==============================================
+Figure                              Run 011
+==================================  ==============================================
+Power, whole block                  122.7 mW
+Power of the 25 SRAM macros         95.3 mW
+Current per rail, the power at      175.3 mA into VDD and out of VSS
+0.70 V
+Worst static drop, VDD              1.36% (9.5 mV), at the VSID macro of thread 3
+                                    (52.1, 44.4 um)
+Worst static drop, VSS              1.58% (11.0 mV), at the flags macro of
+                                    thread 2 (52.1, 106.7 um)
+==================================  ==============================================
+
+The drop was computed with ideal supplies at the bumps of a model feed, which
+``scripts/bumps.py`` generates from the routed DEF into the sign-off configuration. The
+bumps stand in a checkerboard of 28 um pitch, 9 by 5 over the die (26.8 by 30.3 um), with
+pads of 16 um, and VDD and VSS alternate along both axes. Each bump feeds every M9 strap of
+its own net that lies under its pad, at three points along the strap, which gives 177 feed
+points on each net for run 011.
+
+The parent must give the block:
+
+- A drop of its own, from the supply to the block's M9 straps, within its share of the 3%
+  budget of the specification. The drops of the levels add, and that share is 3% less the
+  block's drop of each rail: 1.64% (11.5 mV) on VDD and 1.42% (10.0 mV) on VSS for run
+  011.
+- Bumps no sparser than the model feed (a 28 um checkerboard with 16 um pads over the
+  block, each pad on straps of its own net), or a feed of no higher resistance.
+- M9 straps of its own, where it runs any over the block, on the positions and nets of the
+  block's straps and joined to them, to avoid leaving a strap of the block without a feed.
+
+The SRAM power is an estimate, and the power and the drop are estimates with it. Each
+256x64 macro is taken at the specification's 4.0 mW: its Liberty charges 3.36 to 3.41 mW
+on the workload, and sign-off adds 0.65 mW. Each 32x46 macro keeps its Liberty's own 3.37
+mW, because that is above the specification's estimate of 1.2 mW (see the comment on macro
+power in the sign-off configuration). The switching activity comes from a simulation of
+the workload without cell delays, which leaves glitch power out.
+
+Clocks and resets
+-----------------
+
+=========  ===========  =========  =================================================
+Clock      Frequency    Period     Use
+=========  ===========  =========  =================================================
+``clk``    1.2 GHz      833 ps     every port except ``ahb_*``, all macros
+``hclk``   800 MHz      1250 ps    AHB-Lite slave and the configuration registers
+=========  ===========  =========  =================================================
+
+The two clocks are asynchronous, and the parent needs no phase or frequency relation
+between them. Every crossing inside the block passes a synchronizer or a four-phase
+handshake.
+
+The timing models carry the insertion delay of each clock tree as its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, a table over the slew at the
+clock pin. The figures below are the rising edge at a slew of 20 ps, from the views that
+``make views`` wrote on the final database of run 011. The parent balances its own tree
+against them.
+
+=======  ===========  ===========  ===========  ============  ============
+Corner   Conditions   ``clk`` min  ``clk`` max  ``hclk`` min  ``hclk`` max
+=======  ===========  ===========  ===========  ============  ============
+slow     SS, 0.63 V,  226.0 ps     303.7 ps     78.0 ps       88.8 ps
+         100 C
+typical  TT, 0.70 V,  166.4 ps     228.1 ps     59.1 ps       67.0 ps
+         25 C
+fast     FF, 0.77 V,  132.6 ps     185.9 ps     47.6 ps       54.2 ps
+         0 C
+=======  ===========  ===========  ===========  ============  ============
+
+Each reset may be asserted alone, together with the other or in either order, and must be
+held low for at least four edges of its own clock.
+
+- ``rst_n`` alone clears the ``clk`` side. Requests not yet answered get no response, and
+  the registers keep their values. After it ends the unit goes through the start-up of
+  about 260 cycles. A request offered in the first cycle after the reset ends is taken when
+  ``req_ready`` rises and is translated with the copied registers.
+- ``hresetn`` alone returns the registers to their reset values and leaves the ``clk`` side
+  running with its current copy. An AHB access in the first two or three ``hclk`` cycles
+  after the reset ends is held with wait states and then served normally.
+
+The exact edges, and what happens to a configuration copy or a BIST start that a reset
+cuts, are specified in the Hron-MMU interface, sections Clocks and resets and Resets.
+
+Test
+----
+
+=========  ===============  =============  ===========================================
+Mode       ``test_mode``    ``scan_en``    Clocks
+=========  ===============  =============  ===========================================
+func       0                0              ``clk`` 833 ps, ``hclk`` 1250 ps
+shift      1                1              both driven by the tester at 10 ns, in phase
+bist       0                0              ``clk`` 833 ps, ``hclk`` 1250 ps
+=========  ===============  =============  ===========================================
+
+Sign-off times all three modes. In functional use both test pins must be held low, because
+``test_mode`` enables every clock gate and ``scan_en`` selects the scan inputs.
+
+Scan runs on 16 chains of 1,015 flops each, from ``scan_in[i]`` to ``scan_out[i]``. The
+chains shift with both test pins high and capture with ``scan_en`` low. Chain 12 starts
+with the ``hclk`` flops, and a lockup latch on ``hclk`` hands over to its ``clk`` flops.
+Each scan flop inverts, and the tester must expect the inversions that the scan
+description lists for every flop. The flop order, the lockup latch and the inversions are
+in the scan description of the views (``scan_chains.rst`` with its JSON and DEF).
+
+Memory BIST needs no test pin. Software starts it by a write to BIST_CONTROL over AHB-Lite,
+with both test pins low, and polls BIST_STATUS. The march takes 5,125 ``clk`` cycles
+once started. The steps, the fail-flag map and the effect on traffic are in the Hron-MMU
+memory BIST note, which goes out with the views as ``bist.rst``.
+
+Timing models
+-------------
+
+Each model was written at one corner (slow, typical or fast) in a session with only that
+corner's libraries loaded. The models describe the ``func`` mode with both test pins low
+and the collars passing the functional ports. They are written without driving cells,
+because the parent times its own drivers into the pins.
+
+- Every path of the block that starts or ends at a macro rests on the typical-only SRAM
+  views, taken with a 10% derate at every corner, and the block's closure of those paths
+  is an estimate. Every port is registered, and no arc of the models runs through a macro
+  (``views: 0 port paths through 25 macros`` in the views log of run 011).
+- ASAP7 has one set of extraction rules, so the three SPEF files hold the same parasitics.
+- The ``shift`` and ``bist`` modes have no timing model. The parent times them from the
+  SDC of the views with the netlist and SPEF.
+- The SRAM power and the switching activity behind the supply figures are estimates, as
+  the Supply section says.
+
+Rules for the neighbours
+------------------------
 
 East partners and ``rst_n``
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface logic of the east partners (L2 reload, R/C stores and the snoop
-sender) must share ``rst_n`` with the unit. During ``rst_n`` the snoop sender's
-credit count goes to zero, and L2 drops the unit's outstanding reads and R/C
-acknowledgements. When the reset ends, the unit returns its 8 credits, one
-pulse per cycle. A partner that kept its state across ``rst_n`` alone would
-overflow its credit count and deliver read beats and acknowledgements to
-engines and stores that no longer expect them.
+The interface logic of the L2 reload, the R/C stores and the snoop sender must be reset by
+the same ``rst_n`` as the unit. During ``rst_n`` the snoop sender's credit count goes to
+zero, and L2 drops the unit's outstanding reads and acknowledgements. When the start-up
+ends, the unit returns its 8 credits, one pulse per cycle. A partner that kept its state
+across ``rst_n`` alone would overflow its credit count and would deliver read beats and
+acknowledgements to engines and stores that no longer expect them. Transfers in the first
+edges of the reset count as cut, as the interface specifies in section Resets.
 
-L2 rules
---------
+L2
+~~
 
-- L2 returns exactly four beats for each PTEG read, in any order, and may
-  interleave engines.
-- L2 acknowledges an R/C store once the store is ordered. It must never wait
-  for a snoop to be sent or credited before it does so. The unit holds some
-  snoop credits until its R/C stores to the same PTEG are acknowledged, so two
-  units that each waited for the other would hang.
-- A snoop is sent for every ordered write to a line of the page table, also to
-  the unit whose R/C store made it (with ``snp_own`` set), or not to that unit
-  at all. The sender records every ordered write whatever its credits, and may
-  merge a write into a snoop of the same line that it has not sent yet.
+- L2 returns exactly four beats for each PTEG read, in any order, and may interleave the
+  beats of different engines. The response has no ready.
+- L2 acknowledges every R/C store exactly once, in any order, once the store is ordered. It
+  must never wait for a snoop to be sent or credited before it does so. The unit holds some
+  snoop credits until its R/C stores to the same PTEG are acknowledged, so two units that
+  each waited for the other would hang.
 - ``rc_ready`` never depends on snoop credits.
 
-Software rules
---------------
+Snoop sender
+~~~~~~~~~~~~
 
-- The table base must be aligned to the table size.
-- A valid PTE is changed by clearing V, waiting until the write is complete,
-  and then writing the new contents. A write to the page table is complete for
-  its writer when every unit has returned the credit of its snoop. An R/C
-  store that was ordered before the clear can still set R or C in the cleared
-  entry, which software must allow for, as on other machines with hardware R/C
-  updates.
-- SLB and TLB contents are lost across a memory BIST run. Software rewrites the
-  SLB afterwards.
-- A request is translated with new configuration values once CONFIG_STATUS
-  reads zero after the write.
+- A snoop is sent for every ordered write to a line of the page table. The unit whose R/C
+  store made the write gets it with ``snp_own`` set, or does not get it at all.
+- The sender records every ordered write whatever its credits, and may merge a write into a
+  snoop of the same line that it has not sent yet.
+- It holds 8 credits, sends only while it holds one, and takes exactly one credit pulse back
+  for each snoop, in any order.
 
-Clocks and test
----------------
+Core and software
+~~~~~~~~~~~~~~~~~
 
-``clk`` and ``hclk`` are asynchronous and need no relation at the chip level.
-In the ``shift`` mode both clock ports are driven at 10 ns from the tester, in
-phase, with ``test_mode`` and ``scan_en`` high. The ``hclk`` flops head their
-chains and a lockup latch follows them.
+- The core never reuses a ``req_tag`` that is still outstanding, and takes every response
+  in the cycle that it is driven.
+- The table base is aligned to the table size.
+- A valid PTE is changed by clearing V, waiting until the write is complete, and then
+  writing the new contents. A write to the page table is complete for its writer when
+  every unit has returned the credit of its snoop. An R/C store that was ordered before
+  the clear can still set R or C in the cleared entry, which software must allow for, as
+  on other machines with hardware R/C updates.
+- A request is translated with new configuration values once CONFIG_STATUS reads zero
+  after the write.
+- Register accesses are 32 bits wide. Other sizes get an ERROR response and have no
+  effect.
+- SLB and TLB contents are lost across a memory BIST run, and software writes the SLB
+  again afterwards.
+- A BIST start written after done, while the unit still clears its snoop filter, is kept
+  and begins when the clearing ends (Hron-MMU interface, section Memory test). The netlist
+  of run 010 was built before that change and drops such a start. With that netlist
+  software waits at least 200 ``hclk`` cycles after it reads done before it starts again.
+
+What these notes rest on
+------------------------
+
+- Pins, clock figures and supply figures come from run 011. The README's results and the
+  last whole sign-off come from run 010, and of sign-off only the power and IR checks were
+  run on run 011 for these notes.
+- The drop is static, with ideal supplies at the model bumps. No dynamic drop was
+  analysed, and the parent's share above holds only for a feed at least as good as the
+  model.
+- Every figure that rests on the SRAM views, for timing or for power, is an estimate.
