@@ -263,6 +263,8 @@ because the parent times its own drivers into the pins.
   views, taken with a 10% derate at every corner, and the block's closure of those paths
   is an estimate. Every port is registered, and no arc of the models runs through a macro
   (``views: 0 port paths through 25 macros`` in the views log of run 011).
+- ``test_mode``, ``scan_en`` and the 90 input bits that the block never reads (listed
+  with their reasons in the sign-off configuration) have no arcs in the models.
 - ASAP7 has one set of extraction rules, so the three SPEF files hold the same parasitics.
 - The ``shift`` and ``bist`` modes have no timing model. The parent times them from the
   SDC of the views with the netlist and SPEF.
@@ -332,6 +334,8 @@ What these notes rest on
 - Pins, clock figures and supply figures come from run 011. The README's results and the
   last whole sign-off come from run 010, and of sign-off only the power and IR checks were
   run on run 011 for these notes.
+- The views of run 011 were read back by ``make views-check`` with no fault at any corner,
+  and the pins of their LEF and GDS matched the DEF.
 - The drop is static, with ideal supplies at the model bumps. No dynamic drop was
   analysed, and the parent's share above holds only for a feed at least as good as the
   model.
