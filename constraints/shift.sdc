@@ -3,7 +3,7 @@ source constraints/shift_clocks.sdc
 source constraints/derates.sdc
 
 # TEST PINS
-# Scan shift: test mode bypasses the reset synchronizers and opens the clock gates.
+# Scan shift: test mode opens the clock gates.
 set_case_analysis 1 [get_ports test_mode]
 # Scan shift: every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
