@@ -426,6 +426,24 @@
     cycles(100);
     stop_background_traffic();
 
+    // rst_n ends while hresetn still holds the registers: no copy can be taken, so the unit
+    // stays closed well past its own clearing
+    #(period_ns * 0.3);
+    rst_n = 0;
+    hresetn = 0;
+    cycles(8);
+    rst_n = 1;
+    for (int waited = 0; waited < 600; waited++) begin
+      @(posedge clk);
+      if (req_ready === 1'b1 || mgmt_ready === 1'b1 || snp_credit === 1'b1) begin
+        fail($sformatf("unit ready %0d cycles after rst_n while hresetn was still low", waited));
+        break;
+      end
+    end
+    #(hclk_ns * 0.4);
+    hresetn = 1;
+    wait_ready(1500);
+
     // Both resets together, then the unit is brought up again
     #(period_ns * 0.3);
     rst_n = 0;
@@ -942,6 +960,101 @@
     u_l2.beat_gap_max = 3;
   endtask
 
+  // Waits until the request agent has handed every queued request to the unit.
+  task automatic wait_accepted(int limit = 2000);
+    int waited = 0;
+    while (u_requests.queue.size() != 0 || req_valid) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("queued requests not accepted");
+        return;
+      end
+    end
+  endtask
+
+  // New page of the segment whose hash has the given bit 12, so that its group is the same
+  // at 2^12 and 2^13 groups (clear) or differs (set).
+  function automatic int page_by_hash_bit(int segment, bit high, bit referenced, bit changed);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      logic [63:0] ea = page_ea(segment, 28'(random32()));
+      logic [61:0] vpn = make_vpn(segments[segment].entry, ea);
+      int page;
+      if (group_hash(vpn, 0)[12] != high || vpn_in_use(vpn)) continue;
+      page = add_page_at(segment, ea, 2'b10, 0, referenced, changed, 0, 0);
+      if (page >= 0) return page;
+    end
+    return -1;
+  endfunction
+
+  // The table changes between 2^12 and 2^13 groups while a reload waits to answer behind a
+  // full R/C queue, so it refetches. Its page has bit 12 of its hash set and a PTE in both its
+  // groups with different RPNs, so a request accepted once the copy has landed, which joins
+  // the refetch, must get the RPN of the new size. In round k the reload runs on engine k,
+  // while the engines below hold reads whose beats are kept back.
+  task automatic reload_across_resize();
+    table_config_t original = table_cfg;
+    table_config_t other;
+    int segment;
+    configure(random_base(2), 1, table_cfg.partition);
+    segment = add_segment(0, 24, 0, 0, 0, 0);
+    load_segment(segment);
+    for (int round = 0; round < 4; round++) begin
+      int clean[$];
+      int busy[$];
+      int page;
+      logic [48:0] group;
+      int slot;
+      realtime start;
+      other = table_cfg;
+      other.size = table_cfg.size == 1 ? 2 : 1;
+      page = page_by_hash_bit(segment, 1, 1, 1);
+      group = group_address(other, group_hash(pages[page].vpn, 0));
+      slot = free_slot(group);
+      if (page < 0 || slot < 0) begin
+        fail("reload across a table change: bench found no page");
+        return;
+      end
+      if (!slots_used.exists(group)) slots_used[group] = 0;
+      slots_used[group][slot] = 1;
+      memory.write_pte(group, slot, make_pte(pages[page].vpn, 0, 2'b10, 0, 1, 1));
+      for (int number = 0; number < round; number++) busy.push_back(page_by_hash_bit(segment, 0, 1, 1));
+      for (int number = 0; number < 8; number++) clean.push_back(page_by_hash_bit(segment, 0, 1, 0));
+      foreach (clean[index]) issue(clean[index], LOAD);
+      wait_quiet();
+
+      // Engines below this round's hold their reads, then eight stores fill the R/C queue
+      start = $realtime;
+      foreach (busy[index]) u_l2.held_groups[pages[busy[index]].group] = 1;
+      foreach (busy[index]) issue(busy[index], LOAD);
+      u_l2.held_groups[pages[page].group] = 1;
+      issue(page, LOAD);
+      foreach (busy[index]) wait_reads(pages[busy[index]].group, start, 1);
+      wait_reads(pages[page].group, start, 1);
+      u_l2.rc_hold = 1;
+      foreach (clean[index]) issue(clean[index], STORE);
+      wait_accepted();
+
+      // The reload lands and waits to answer
+      u_l2.held_groups.delete(pages[page].group);
+      cycles(60);
+      u_l2.hold_data = 1;
+
+      // The table changes, and a new request joins the refetch
+      ahb_write(REG_TABLE_SIZE, 32'(other.size));
+      wait_settled();
+      table_cfg = other;
+      u_l2.rc_hold = 0;
+      issue(page, LOAD);
+      wait_accepted();
+      cycles(40);
+      u_l2.held_groups.delete();
+      u_l2.hold_data = 0;
+      wait_quiet();
+    end
+    configure(original.base, original.size, original.partition);
+  endtask
+
   task automatic test_reload();
     int fault_page;
     int error_page;
@@ -1048,6 +1161,7 @@
 
     invalidate_all_with_landing_reloads();
     every_tlb_entry();
+    reload_across_resize();
   endtask
 
   // MANAGEMENT, PROTECTION, REGISTERS
@@ -1086,6 +1200,49 @@
       if (!u_scoreboard.last_response(pages[failing].ea[63:12], start, outcome) || outcome.fault != FAULT_MACHINE_CHECK)
         fail($sformatf("fetch in a no-execute segment with l2_rsp_err: fault %0d, expected a machine check", outcome.fault));
     end
+  endtask
+
+  // Fetches from a no-execute segment fill the miss queue behind held reloads. Each one must
+  // get the no-execute fault, whatever passed the pipeline while it waited.
+  task automatic no_execute_misses();
+    int segment = add_segment(0, 26, 0, 0, 0, 1);
+    int batch[$];
+    load_segment(segment);
+    for (int round = 0; round < 2; round++) begin
+      batch.delete();
+      for (int number = 0; number < 4; number++) batch.push_back(add_page(segment, 2'b10, 0, 1, 1));
+      u_l2.hold_data = 1;
+      repeat (2) foreach (batch[index]) issue(batch[index], round == 0 ? FETCH : FETCH | PROBLEM);
+      cycles(60);
+      u_l2.hold_data = 0;
+      wait_quiet();
+    end
+  endtask
+
+  // Every SLB entry of every thread is written in turn and then looked up, so that a write
+  // that reached another entry shows. The entries are written once upwards and once downwards,
+  // then every odd entry is invalidated and all are looked up again.
+  task automatic every_slb_entry();
+    for (int pass = 0; pass < 2; pass++) begin
+      int first = segments.size();
+      for (int thread = 0; thread < THREADS; thread++) begin
+        for (int step = 0; step < 32; step++) begin
+          int index = pass == 0 ? step : 31 - step;
+          void'(add_segment(thread, index, index % 4 == 3, 0, chance(50), 0));
+        end
+      end
+      for (int segment = first; segment < segments.size(); segment++) load_segment(segment);
+      clear_pages();
+      for (int segment = first; segment < segments.size(); segment++) void'(add_page(segment, 2'b10, 0, 1, 1));
+      foreach (pages[page]) issue(page, LOAD);
+      wait_quiet(20000);
+    end
+    foreach (pages[page]) begin
+      segment_t segment = segments[pages[page].segment];
+      if (segment.index % 2 == 1) mgmt(OP_SLB_INVALIDATE, 3'(segment.thread), 128'(segment.index));
+    end
+    foreach (pages[page]) issue(page, LOAD);
+    wait_quiet(20000);
   endtask
 
   task automatic test_mgmt();
@@ -1176,6 +1333,7 @@
 
     // Protection, no-execute, no R/C update, real mode
     protection_matrix();
+    no_execute_misses();
     page = add_page(0, 2'b10, 0, 0, 0);
     start = $realtime;
     issue(page, LOAD | NO_RC);
@@ -1271,6 +1429,7 @@
     load_all_segments();
     foreach (pages[other]) issue(other, STORE);
     wait_quiet();
+    every_slb_entry();
   endtask
 
   // CONSTRAINED RANDOM

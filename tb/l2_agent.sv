@@ -30,6 +30,7 @@ module l2_agent
   int ready_pct = 100;           // l2_req_ready high in this share of cycles
   bit hold_requests = 0;         // l2_req_ready low
   bit hold_data = 0;             // no beats
+  bit held_groups[logic [48:0]]; // no beats for reads of these groups
   int latency_min = 4;
   int latency_max = 20;
   int beat_gap_max = 3;
@@ -45,6 +46,7 @@ module l2_agent
 
   typedef struct {
     logic [1:0]   id;
+    logic [48:0]  group;
     logic [63:0]  dwords[16];
     int           beats[$];
     longint       due;
@@ -107,6 +109,7 @@ module l2_agent
       l2_read_t entry;
       logic [48:0] group = l2_req_addr;
       read.id = l2_req_id;
+      read.group = group;
       memory.read_group(group, read.dwords);
       read.beats = '{0, 1, 2, 3};
       if (!in_order) begin
@@ -142,7 +145,7 @@ module l2_agent
     l2_rsp_valid <= 0;
     l2_rsp_err <= 0;
     if (hold_data) return;
-    foreach (reads[index]) if (reads[index].due <= cycle) ready.push_back(index);
+    foreach (reads[index]) if (reads[index].due <= cycle && !held_groups.exists(reads[index].group)) ready.push_back(index);
     if (ready.size() == 0) return;
     begin
       int count = ready.size();

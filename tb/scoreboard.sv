@@ -435,12 +435,32 @@ module scoreboard
     else begin
       if (rst_low_edges > 0) clk_reset_ends();
       rst_low_edges = 0;
+      check_start();
       monitor_clk();
     end
   end
 
+  // START-UP
+  // The filter macros hold 256 words each and are cleared one word a cycle once rst_n ends, so
+  // nothing is accepted or credited in the first 256 cycles.
+  localparam int FILTER_CLEAR_CYCLES = 256;
+  int cycles_since_reset = 0;
+  bit started_seen = 1;
+
+  function automatic void check_start();
+    if (started_seen) return;
+    cycles_since_reset++;
+    if (req_ready === 1'b1 || mgmt_ready === 1'b1 || snp_credit === 1'b1) begin
+      started_seen = 1;
+      if (cycles_since_reset < FILTER_CLEAR_CYCLES)
+        fail($sformatf("unit ready %0d cycles after rst_n, before the filter can have been cleared", cycles_since_reset));
+    end
+  endfunction
+
   // The unit copies the registers anew once rst_n ends.
   function automatic void clk_reset_ends();
+    cycles_since_reset = 0;
+    started_seen = 0;
     configs.add($realtime);
     configs.settle($realtime);
     settled_config = configs.newest();
