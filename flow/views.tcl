@@ -149,7 +149,7 @@ if {$::env(FLOW_VIEWS_STEP) eq "corner"} {
         "     - constraints of the mode"
     }
     lappend notes \
-      "   * - ``scan_chains.rst``, ``scan_chains.json``" \
+      "   * - ``scan_chains.rst``, ``scan_chains.json``, ``scan_chains.def``" \
       "     - any" \
       "     - shift" \
       "     - scan chains, their ports, lengths and inversions" \
