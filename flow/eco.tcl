@@ -4,7 +4,7 @@ read_db $build/route.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set_flow_rc
-set_dont_use {*DFF* *SDF* *ICG* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {*DFF* *SDFL* *ICG* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # SCAN ENABLE TREE

@@ -5,7 +5,9 @@ read_db $build/floorplan.odb
 read_flow_sdc
 set_flow_rc
 set_routing_layers -signal M2-M7 -clock M2-M7
-set_dont_use {*DFF* *SDF* *ICG* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+# Repair may size the scan flops (SDFH) but swaps in no other sequential cell. An EA copy
+# drives eight comparators and its scan successor, which SDFHx1 did with a 150 ps slew at SS.
+set_dont_use {*DFF* *SDFL* *ICG* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # DENSITY BY BAND
 # Bands between the core's west edge, the first and last large macro, and the east edge.

@@ -4,7 +4,7 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set_flow_rc
-set_dont_use {*DFF* *SDF* *ICG* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {*DFF* *SDFL* *ICG* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # GLOBAL ROUTE
 # Signals and clocks on M2 to M7; M8 and M9 carry only the supply mesh.
