@@ -37,7 +37,7 @@ signoff-function:
 
 # The whole sign-off of a clean rebuild, then the checks that the command does not make.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) xcheck scan-shift check-floorplan equivalence
 
 # CONTINUOUS INTEGRATION
