@@ -195,6 +195,7 @@
     reload_and_expect_refetch("access after the BIST check run");
     run_bist(0, ignored);
     reload_and_expect_refetch("access after a BIST run that follows the check run");
+    bist_restarts_and_resets();
   endtask
 
   // RESET OF THE CLK DOMAIN ALONE
@@ -1911,6 +1912,57 @@
     end
   endtask
 
+  // Waits until no more than the given number of requests is outstanding.
+  task automatic wait_outstanding(int count, int limit = 2000);
+    int waited = 0;
+    while (u_scoreboard.outstanding_count() > count || u_requests.queue.size() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d requests still outstanding, expected %0d", u_scoreboard.outstanding_count(), count));
+        return;
+      end
+    end
+  endtask
+
+  // A reload snooped while one of its replays is in flight must wait for that replay, which
+  // answers and stores R from the result that it was granted. The page is found by the
+  // secondary hash, so a store built from a refetch already begun would go to the primary
+  // group. Pages ahead hold the engines and miss-queue entries below, so that the reload runs
+  // on the given engine with its request in the given entry; they answer before it lands.
+  // A snoop 26 or 28 cycles after the reload's beats are let go arrives while the replay is
+  // in flight.
+  task automatic replay_under_snoop(int engine, int entry, int offset);
+    int ahead[$];
+    int page;
+    logic [48:0] primary;
+    realtime start;
+    for (int number = 0; number < engine; number++) ahead.push_back(add_page(number % segments.size(), 2'b10, 0, 1, 1));
+    page = add_page(0, 2'b10, 0, 0, 0, 1);
+    primary = group_address(table_cfg, group_hash(pages[page].vpn, 0));
+    l2_in_order(1);
+    u_l2.held_groups[primary] = 1;
+    u_l2.held_groups[pages[page].group] = 1;
+    foreach (ahead[index]) u_l2.held_groups[pages[ahead[index]].group] = 1;
+    start = $realtime;
+    foreach (ahead[index]) repeat (index == 0 ? entry - engine + 1 : 1) issue(ahead[index], LOAD);
+    foreach (ahead[index]) wait_reads(pages[ahead[index]].group, start, 1);
+    issue(page, LOAD);
+    wait_reads(primary, start, 1);
+    foreach (ahead[index]) u_l2.held_groups.delete(pages[ahead[index]].group);
+    wait_outstanding(1);
+
+    // The reload lands and is snooped
+    for (int edge_number = 0; edge_number <= offset; edge_number++) begin
+      at_negedge();
+      if (edge_number == 0) u_l2.held_groups.delete();
+      if (edge_number == offset) snoop({pages[page].group, 7'b0}, 0, 0);
+    end
+    wait_snoops();
+    l2_in_order(0);
+    wait_quiet();
+  endtask
+
   // CORNER CASES
   task automatic test_cases();
     int segment;
@@ -1935,6 +1987,12 @@
     for (int offset = -2; offset <= 8; offset++) dr16_victim_under_snoop(0, offset, offset % 2 != 0);
     dr18_rc_queue_full();
     dr19_filter_stays_precise(1 % segments.size());
+    for (int engine = 0; engine < 4; engine++) begin
+      for (int entry = engine; entry < (engine == 0 ? 1 : 8); entry++) begin
+        replay_under_snoop(engine, entry, 26);
+        replay_under_snoop(engine, entry, 28);
+      end
+    end
 
     // Largest table: pages in its last and first groups
     clear_pages();
