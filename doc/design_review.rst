@@ -97,7 +97,9 @@ First review
      - high
      - A change of table base or size invalidates the TLB, sweeps the filter
        and marks every engine stale.
-     - ``+test=snoop``, ``dr8_table_switch``
+     - ``+test=snoop``, ``dr8_table_switch``; ``+test=reload``,
+       ``reload_across_resize`` (a reload waiting on each engine refetches
+       from the group of the new size)
    * - DR-9
      - The planned macro columns leave 79 um of width for thread tiles holding
        most of the cells: 72% at the start and 80 to 90% after scan growth.
@@ -170,7 +172,9 @@ Second review
        before later replays are answered.
      - ``+test=snoop``, ``dr2_offset`` (first gap) and
        ``dr15_snoop_during_replays`` (second gap); ``+test=cases``,
-       ``mc4_stale_mark``, ``mc9_stale_after_invalidate_all``
+       ``mc4_stale_mark``, ``mc9_stale_after_invalidate_all``,
+       ``replay_under_snoop`` (a replay in flight at the match, on every
+       engine and miss-queue entry)
    * - DR-16
      - A fill overwrites the victim's group tag while the victim is still
        valid, so a snoop of the victim's group finds the new tag and leaves the
