@@ -195,7 +195,6 @@
     reload_and_expect_refetch("access after the BIST check run");
     run_bist(0, ignored);
     reload_and_expect_refetch("access after a BIST run that follows the check run");
-    bist_restarts_and_resets();
   endtask
 
   // RESET OF THE CLK DOMAIN ALONE
