@@ -36,9 +36,12 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # The whole sign-off of a clean rebuild, then the checks that the command does not make.
+# The own scripts run even when the command fails, and the target fails if either did.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) xcheck scan-shift check-floorplan equivalence
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) xcheck scan-shift check-floorplan equivalence || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
