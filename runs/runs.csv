@@ -32,3 +32,14 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 010_reset_without_bypass,route,25.9,0.0,12.9,0,0,77067,24577,68.9
 010_reset_without_bypass,eco,25.4,0.0,10.0,0,0,77069,24577,68.9
 010_reset_without_bypass_signoff,eco,36.1,0.0,9.7,0,0,77069,24577,68.9
+011_clock_and_grid,synthesis,-2,,,,,64170,21996,
+011_clock_and_grid,place,39.6,0.0,-6.5,,,70536,23926,67.1
+011_clock_and_grid,cts,9.0,0.0,15.0,,,76099,24473,68.6
+011_clock_and_grid,global_route,9.0,0.0,15.0,0,,77213,24577,68.9
+011_clock_and_grid,route,11.4,0.0,12.4,0,0,77213,24577,68.9
+011_clock_and_grid,eco,11.4,0.0,12.4,0,0,77224,24578,68.9
+014_scan_flop_sizing,place,17.6,0.0,-6.3,,,69829,23922,67.1
+014_scan_flop_sizing,cts,5.2,0.0,15.0,,,75723,24466,68.6
+014_scan_flop_sizing,global_route,17.6,0.0,15.0,0,,76580,24583,68.9
+014_scan_flop_sizing,route,26.3,0.0,13.1,0,0,76580,24583,68.9
+014_scan_flop_sizing,eco,26.3,0.0,13.1,0,0,76580,24583,68.9
