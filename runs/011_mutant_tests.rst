@@ -185,8 +185,8 @@ and in its ``report.json``::
   control  pass  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
 
 Both bars are met (``all``: 90%, 27 of 30 caught; ``control``: 85%, 17 of 20 caught, one more
-proved equivalent). The check fails only because the pending list still carries the two
-mutation rows of run 010, which must now go.
+proved equivalent). The check failed only on the two mutation rows that the pending list
+still carried from run 010, and those rows have since been removed.
 
 ==============================  ===================  =====================
 Figure                          Run 010 (full010)    This run (mut_tests)
