@@ -1,4 +1,4 @@
-011 Directed tests for the surviving mutants
+016 Directed tests for the surviving mutants
 ============================================
 
 The whole sign-off of run 010 (``build/signoff/full010``) caught 17 of 30 mutants drawn over
