@@ -211,3 +211,16 @@ Second review
        open (the last condition from MC-10 of the pipeline model).
      - ``+test=cases``, ``dr19_filter_stays_precise``; ``+test=snoop``,
        ``mc10_walk_under_fill``; pipeline model (bit-clear variant)
+   * - DR-20
+     - Software reads BIST_STATUS.done and writes the next start at once. The
+       start reaches ``clk`` while the unit still sweeps the snoop filter after
+       the march, and the unit control takes a start only when idle, so it is
+       dropped. Busy never reads 1 and done keeps the previous result, so
+       software that polls done alone takes the old result as the new one.
+       Starts up to about 240 cycles after done were lost.
+     - medium
+     - A start that arrives during the sweep is kept and shown as busy, and
+       the next march begins when the sweep ends. The specification states
+       that such a start is kept.
+     - ``+test=bist``, ``bist_start_after_done`` (fails on the earlier unit
+       control)

@@ -161,29 +161,68 @@ Snoops                   Probed as usual during the drain. From the clearing to 
 A second start           Ignored while busy reads 1, and its check bit does not reach the
                          running march. That march ends at its normal time and no second
                          march follows.
+A start after done       Kept while the sweep after the march runs, see below.
 =======================  ==================================================================
 
-The bench covers traffic during a march, a march started in mid-workload, the check run and
-a run that follows it. We saw the resets and the second start in a one-off directed run of
-the RTL bench with an extra test. That test is not part of the bench, and the netlists were
-not run with it. With ``hresetn`` low for six ``hclk`` cycles 2,000 cycles into the march,
-done showed 5,154 cycles after the start with no flag set. With ``rst_n`` low at the same
-point of a check run, busy, done and both fail registers read 0, and the next start took
-5,145 cycles.
+The bench covers each of these events in ``+test=bist``. Its first part, ``test_bist``, runs a
+march with requests, management operations and snoops offered during it, a march started in
+mid-workload, the check run and a run that follows it. Its last step,
+``bist_restarts_and_resets``, runs the following cases:
 
-Known limitation: a start right after done
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+- ``bist_start_after_done`` starts a march from idle, writes a check run as soon as done is
+  read and a plain run 40 cycles after the next done (see below).
+- ``bist_second_start_ignored`` writes a check run right after busy is seen and again 2,000
+  cycles later. The march must end within 16 cycles of a march from idle with no flag set,
+  BIST_STATUS must read done alone for the next 400 cycles, and ``req_ready`` must rise in
+  that time.
+- ``bist_under_hclk_reset`` holds ``hresetn`` low for six ``hclk`` cycles 2,000 cycles into a
+  check run and reads TABLE_BASE_LO in the first cycle after it. The registers must read
+  their reset values, ``req_ready`` must rise within 16 cycles of its time in the march
+  above, and lookups must then use the table copied before the reset.
+- ``bist_under_clk_reset`` holds ``rst_n`` low for six cycles in element M5 of the first pass
+  of a check run, and offers two requests in the first cycle after it. ``req_ready`` must
+  rise within 400 cycles and take the first of them, the registers must keep their values,
+  and the next start must end within 16 cycles of a march from idle with no flag set.
 
-Done and busy 0 are reported when the march ends, but the unit is still sweeping the snoop
-filter for 256 cycles. The unit control takes a start only when it is idle, so a start that
-reaches ``clk`` during the sweep is dropped. Busy never rises and done keeps the previous
-result, although the interface, section Memory test, says that such a write starts the
-test. In the same directed run, starts written 0 to 240 ``clk`` cycles after done was read
-were lost, and those written 260 cycles or more after it ran.
+The bench reads no BIST_STATUS or fail register after either reset until the next start,
+because the interface leaves their values open there. The register values given for the
+resets in the table above come from an earlier one-off directed run of the RTL, outside the
+bench. In that run, with ``hresetn`` low 2,000 cycles into a march, done showed 5,154 cycles
+after the start with no flag set, and after ``rst_n`` at the same point of a check run, busy,
+done and both fail registers read 0.
 
-Until the RTL or the interface is changed, software must wait at least 200 ``hclk`` cycles
-(300 ``clk`` cycles) after reading done before it starts again. Our bench never starts that
-soon, which is why it passes.
+The figures below are from the RTL bench under Verilator. The netlists have not yet been
+run with these cases.
+
+=========================================================  ==============
+Case                                                       ``clk`` cycles
+=========================================================  ==============
+March from idle, start to done                             5,141
+Start written when done is read, start to done             5,384
+Start written 40 cycles after done, start to done          5,335
+Second start during the march, start to done               5,143
+Same march, start to ``req_ready``                         5,393
+``hresetn`` in mid-march, start to ``req_ready``           5,393
+``rst_n`` in mid-march, end of ``rst_n`` to ``req_ready``  265
+Start after that ``rst_n``, start to done                  5,141
+=========================================================  ==============
+
+A start right after done
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Done and busy 0 are reported when the march ends, while the unit still sweeps the snoop
+filter for 256 cycles. A start that reaches ``clk`` during that sweep is kept by the unit
+control. Busy reads 1 once the start has crossed, and by then done, fail and both fail
+registers are clear. The next march begins when the sweep ends, so ``req_ready`` stays low
+until that march and its own sweep are over. A start written at done therefore ends later
+than a march from idle by the rest of the sweep (243 cycles in the table above).
+
+An earlier unit control took a start only when it was idle and dropped a start that arrived
+during the sweep. Busy never rose and done kept the previous result, for starts written up
+to 240 ``clk`` cycles after done was read. Our bench started no test that soon and passed.
+``bist_start_after_done`` now covers that window. On the earlier unit control it fails: busy
+is not seen within 20,000 cycles of the start written at done, and a request offered after
+that start is accepted once the sweep ends.
 
 Timing
 ------

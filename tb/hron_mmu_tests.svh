@@ -393,3 +393,4 @@
   endtask
 
   `include "tb/hron_mmu_directed.svh"
+  `include "tb/hron_mmu_bist_cases.svh"
