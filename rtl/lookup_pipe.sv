@@ -382,15 +382,37 @@ module lookup_pipe
   end
 
   // CYCLE 2: VICTIM CHOICE
-  // A way that an older fill in flight has chosen is reserved until that fill sets its valid
-  // bit, so two fills of one set never take the same way.
+  // A way that an older fill in flight has chosen is reserved until that fill's valid bit is
+  // in the victim row, so two fills of one set never take the same way. The row was read a
+  // cycle before it reached p1, so a fill that set its valid bit on that edge stays reserved
+  // for one more cycle.
   logic [3:0] reserved;
   logic [3:0] free_ways;
   logic [1:0] victim_way;
   logic       victim_by_pointer;
+  logic       installed;
+  logic [7:0] installed_set;
+  logic [1:0] installed_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      installed <= 1'b0;
+    end
+    else begin
+      installed <= install;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    installed_set <= install_set;
+    installed_way <= install_way;
+  end
 
   always_comb begin
     reserved = 4'b0000;
+    if (installed && installed_set == p1.set) begin
+      reserved[installed_way] = 1'b1;
+    end
     if (p2.fill && p2.set == p1.set) begin
       reserved[p2.way] = 1'b1;
     end
