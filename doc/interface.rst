@@ -479,7 +479,17 @@ while the snoop filter is still being cleared (step 4), so a start written
 then is kept: busy reads as set once it has crossed, and the test begins when
 the clearing ends. The test
 takes under 20,000 ``clk`` cycles. The ``check`` bit makes every macro fail, which shows
-that the fail flags work.
+that the fail flags work. It is taken with the start, so a write while the
+test is busy changes nothing.
+
+A reset of one domain during the test:
+
+- ``hresetn`` alone: the registers read their reset values while it is
+  asserted, and the march goes on. Once it ends, BIST_STATUS reads busy again,
+  and at the end of the march done, fail and both fail registers report it.
+- ``rst_n`` alone: the march is abandoned. Busy, done, fail and both fail
+  registers read 0, and the unit goes through its start-up. A start after it
+  runs a whole test.
 
 BIST_FAIL_LARGE bit order: 0 to 3 TLB tag macros of ways 0 to 3, 4 to 7 TLB
 data macros of ways 0 to 3, 8 to 15 filter macros 0 to 7 (filter vectors
