@@ -224,3 +224,15 @@ Second review
        that such a start is kept.
      - ``+test=bist``, ``bist_start_after_done`` (fails on the earlier unit
        control)
+   * - DR-21
+     - Four misses to one empty TLB set are filled one after another, and two
+       of the fills are granted five cycles apart. The later fill reads its
+       victim row in the cycle in which the earlier one sets its valid bit,
+       after the earlier one has left the stages that reserve its way. The
+       later fill takes that way again while other ways are still invalid, and
+       the first page misses on its next access.
+     - medium
+     - A fill whose valid bit was set on the edge that loaded the victim row
+       keeps its way reserved for one more cycle.
+     - ``+test=reload``, ``fills_in_quick_succession`` (fails on the earlier
+       victim choice)

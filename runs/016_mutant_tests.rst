@@ -167,6 +167,31 @@ The fix would reserve the way for one more cycle, or bypass the install into the
 The RTL is frozen, so this stands as a finding, and the sweep now issues pages in way order,
 which keeps two fills of one set out of the pipeline together.
 
+The RTL now keeps the way of a fill reserved for one more cycle after the fill sets its valid
+bit, so the victim row read on that edge can no longer offer it (commit ``38f7b7a``). The
+directed test ``fills_in_quick_succession`` in ``+test=reload`` covers the case from the
+ports. One TLB invalidate all empties the TLB, and 31 cases then take a set each. In each case
+four misses to the set are answered so that their last beats come 1 to 8 cycles apart, in
+three ways: three beats of every read first and then the four last beats, whole reads one
+after another, or requests spaced by the gap with L2 answering at once (4 to 8 cycles only).
+The requests go in a random order, and the fills follow it or its reverse. A second pass over
+the four pages must then hit with no L2 read. The slot arbiter never grants fills one or three
+cycles apart, so last beats 1 and 3 cycles apart give fills 2 and 4 cycles apart. We did not
+trace the grants in this run. The test was built in ``build/fill_tests/old`` with
+``lookup_pipe.sv`` of commit ``796e3f3`` and in ``build/fill_tests/new`` with the fixed one::
+
+  ERROR 36032.448 ns: fills of set a8 with last beats 5 cycles apart (style 0): page 2127 (set a8) was read from L2, its entry was lost
+
+==========================  ====================  ===============================================
+Victim choice               ``+test=reload``      Cases that lost entries
+==========================  ====================  ===============================================
+Commit ``796e3f3``          FAIL, 20 errors       the five at 5 cycles, 3 of 4 entries each
+Fixed                       PASS, 49,016 cycles   none, and all eleven runs pass (9.2 s)
+==========================  ====================  ===============================================
+
+The sweep of every TLB entry still issues its pages in way order. The four-state bench, the
+coverage and the mutation check were not run for this change.
+
 Results
 -------
 
