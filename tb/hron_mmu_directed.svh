@@ -195,6 +195,7 @@
     reload_and_expect_refetch("access after the BIST check run");
     run_bist(0, ignored);
     reload_and_expect_refetch("access after a BIST run that follows the check run");
+    bist_restarts_and_resets();
   endtask
 
   // RESET OF THE CLK DOMAIN ALONE
@@ -1161,6 +1162,7 @@
 
     invalidate_all_with_landing_reloads();
     every_tlb_entry();
+    fills_in_quick_succession();
     reload_across_resize();
   endtask
 

@@ -393,4 +393,5 @@
   endtask
 
   `include "tb/hron_mmu_directed.svh"
+  `include "tb/hron_mmu_fill_cases.svh"
   `include "tb/hron_mmu_bist_cases.svh"
