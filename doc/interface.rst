@@ -210,7 +210,9 @@ an OKAY response. An access of any other size gets the two-cycle ERROR
 response and has no effect. Reads of unmapped addresses return zero, and
 writes to them and to read-only registers are ignored. While ``hresetn`` is
 low the bus must be idle, as AHB-Lite requires, and the slave drives
-``hreadyout`` high and ``hresp`` OKAY. Wait states occur only right after
+``hreadyout`` high and ``hresp`` OKAY from the fourth ``hclk`` edge with
+``hresetn`` low on. Its response flops have no reset, so from power-up they
+take that long to flush. Wait states occur only right after
 ``hresetn``, see Resets.
 
 Test (south)

@@ -587,7 +587,7 @@ module scoreboard
       hreset_low_edges++;
       hreset_high_edges = 0;
       data_phase = 0;
-      if (hreset_low_edges >= 4 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      if (hreset_low_edges > 4 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         fail("AHB slave not idle and OKAY during hresetn");
       if (hreset_low_edges == 1) begin
         configs.regs = register_reset();
