@@ -40,7 +40,7 @@ signoff-function:
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) xcheck scan-shift check-floorplan equivalence || status=1; \
+	$(MAKE) -k xcheck scan-shift check-floorplan equivalence || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

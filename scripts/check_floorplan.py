@@ -86,7 +86,7 @@ def core_box(design):
 
 # The outline as the floorplan made it, before placement adds cells: 1.6:1 and 66% of cells,
 # taps left out, and macros over the core.
-def check_start(design, masters, failures):
+def check_start(design, masters, flow_text, failures):
     if not design["rows"]:
         failures.append("floorplan: no placement rows")
         return
@@ -103,6 +103,17 @@ def check_start(design, masters, failures):
         area += size[0] * size[1]
     utilization = area / (width * height)
     print("floorplan: %.2f x %.2f um core (%.3f:1), start utilization %.1f%%" % (width, height, width / height, 100 * utilization))
+
+    # Once the outline is frozen at RTL freeze, it is held to the frozen size, and the start
+    # utilization of a later netlist is reported, since the outline no longer follows it.
+    frozen = [re.search(r"set frozen_%s ([\d.]+)" % side, flow_text) for side in ("width", "height")]
+    if all(frozen):
+        frozen_width, frozen_height = (float(value.group(1)) for value in frozen)
+        if abs(width - frozen_width) > 0.01 or abs(height - frozen_height) > 0.01:
+            failures.append("floorplan: core is %.2f x %.2f um, not the frozen %.2f x %.2f um" % (width, height, frozen_width, frozen_height))
+        else:
+            print("floorplan: the frozen outline, sized at RTL freeze; start utilization %.1f%% of this netlist" % (100 * utilization))
+            return
     if abs(utilization - UTILIZATION) > 0.005:
         failures.append("floorplan: start utilization %.1f%%, not %.0f%%" % (100 * utilization, 100 * UTILIZATION))
 
@@ -301,7 +312,7 @@ def main():
     masters = read_lefs(args.lefs.split())
     failures = []
     if args.floorplan:
-        check_start(read_def(args.floorplan), masters, failures)
+        check_start(read_def(args.floorplan), masters, flow_text, failures)
     if args.def_file:
         check(read_def(args.def_file), masters, flow_text, failures)
     if not args.floorplan and not args.def_file:
