@@ -4,16 +4,16 @@ hron_mmu,bench_cycles,4396
 hron_mmu,bench_hit_latency_cycles,7
 hron_mmu,bench_lookup_rate_pct,100
 hron_mmu,bench_snoop_rate_pct,100
-hron_mmu,cell_area_um2,12094
+hron_mmu,cell_area_um2,11891.7
 hron_mmu,core_area_um2,35653.4
 hron_mmu,die_area_um2,36496.4
 hron_mmu,excepted_endpoints,364
 hron_mmu,exceptions,16
-hron_mmu,hold_slack_ns,0.00975
+hron_mmu,hold_slack_ns,0.012184
 hron_mmu,max_delays_ns,12.083
 hron_mmu,period_ns,0.833
-hron_mmu,power_mw,189.408
-hron_mmu,setup_slack_ns,0.035721
-hron_mmu,synth_cells,64841
-hron_mmu,timed_endpoints,103534
-hron_mmu,wire_length_um,605471
+hron_mmu,power_mw,122.83
+hron_mmu,setup_slack_ns,0.068932
+hron_mmu,synth_cells,61958
+hron_mmu,timed_endpoints,103606
+hron_mmu,wire_length_um,612754
