@@ -66,33 +66,33 @@ LEF of the views that it is given, and the edges and layers from the table below
 The table is printed by ``scripts/pin_table.py`` from the routed DEF of a layout
 (``python3 scripts/pin_table.py FLOW_OUT/final.def``). The script stops with an error on a
 DEF without pins (``tests/cases/pin_table_no_pins.def``), on a pin that belongs to no
-interface and on an interface that spans two edges. Its output for run 011:
+interface and on an interface that spans two edges. Its output for the release database (record 017):
 
-Pins of ``build/run011/final.def``, a die of 240.948 by 151.470 um.
+Pins of the routed DEF of record 017, a die of 240.948 by 151.470 um.
 
 =================  =====  =====  ========  ===================  =========  ============
 Interface          Edge   Layer  In / out  Span (um)            Min pitch  Median pitch
 =================  =====  =====  ========  ===================  =========  ============
-Request            west   M4     81 / 1    y 27.948 to 69.228   0.096      0.192
-Response           west   M4     0 / 73    y 4.140 to 65.100    0.096      0.384
-Management         west   M4     134 / 1   y 2.028 to 94.860    0.096      0.192
-L2 reload          east   M4     263 / 52  y 2.124 to 96.204    0.096      0.192
-R/C stores         east   M4     5 / 129   y 3.564 to 108.588   0.096      0.384
-Snoops             east   M4     58 / 1    y 2.028 to 57.324    0.096      0.480
-AHB-Lite           south  M5     52 / 34   x 2.124 to 187.020   0.096      0.096
-Clocks and resets  south  M5     4 / 0     x 26.412 to 171.180  13.440     41.280
-Test               south  M5     18 / 16   x 2.028 to 225.036   0.096      4.224
+Request            west   M4     81 / 1    y 23.436 to 71.244   0.096      0.192
+Response           west   M4     0 / 73    y 4.332 to 61.260    0.096      0.288
+Management         west   M4     134 / 1   y 2.028 to 100.332   0.096      0.192
+L2 reload          east   M4     263 / 52  y 2.124 to 93.132    0.096      0.096
+R/C stores         east   M4     5 / 129   y 3.660 to 109.356   0.096      0.384
+Snoops             east   M4     58 / 1    y 2.028 to 53.292    0.096      0.432
+AHB-Lite           south  M5     52 / 34   x 2.124 to 186.348   0.096      0.096
+Clocks and resets  south  M5     4 / 0     x 85.740 to 172.524  13.440     31.104
+Test               south  M5     18 / 16   x 2.028 to 225.036   0.096      4.320
 =================  =====  =====  ========  ===================  =========  ============
 
 =============  =====  =====  ===========
 Pin            Edge   Layer  Centre (um)
 =============  =====  =====  ===========
-``clk``        south  M5     x 116.460
-``rst_n``      south  M5     x 26.412
-``hclk``       south  M5     x 171.180
-``hresetn``    south  M5     x 157.740
-``test_mode``  south  M5     x 91.404
-``scan_en``    south  M5     x 95.628
+``clk``        south  M5     x 116.844
+``rst_n``      south  M5     x 85.740
+``hclk``       south  M5     x 172.524
+``hresetn``    south  M5     x 159.084
+``test_mode``  south  M5     x 134.028
+``scan_en``    south  M5     x 95.340
 =============  =====  =====  ===========
 
 ===  =====  ========  =====  ==========  ==========  ==================  ================
@@ -324,18 +324,17 @@ Core and software
 - SLB and TLB contents are lost across a memory BIST run, and software writes the SLB
   again afterwards.
 - A BIST start written after done, while the unit still clears its snoop filter, is kept
-  and begins when the clearing ends (Hron-MMU interface, section Memory test). The netlist
-  of run 010 was built before that change and drops such a start. With that netlist
-  software waits at least 200 ``hclk`` cycles after it reads done before it starts again.
+  and begins when the clearing ends (Hron-MMU interface, section Memory test).
 
 What these notes rest on
 ------------------------
 
-- Pins, clock figures and supply figures come from run 011. The README's results and the
-  last whole sign-off come from run 010, and of sign-off only the power and IR checks were
-  run on run 011 for these notes.
-- The views of run 011 were read back by ``make views-check`` with no fault at any corner,
-  and the pins of their LEF and GDS matched the DEF.
+- The pin table comes from the release database (record 017). The clock and supply figures
+  come from run 011, which has the same grid, tree and outline; the whole sign-off of the
+  release database gave 122.8 mW and the same drop (1.36% on VDD, 1.58% on VSS).
+- The views of the release database were read back by ``make views-check`` with no fault at
+  any corner, and the pins of their LEF and GDS matched the DEF. Its typical view gives a
+  clock tree path of 265.6, 197.8 and 159.8 ps at slow, typical and fast at the first slew.
 - The drop is static, with ideal supplies at the model bumps. No dynamic drop was
   analysed, and the parent's share above holds only for a feed at least as good as the
   model.
