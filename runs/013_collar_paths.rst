@@ -121,3 +121,32 @@ Not checked here: hold, and the TT and FF corners, which sign-off of run 010 pas
 mode. The cost of the collar's load on the read data is estimated from the macro's
 transition table, not timed apart. The figures come from the layout of run 010, and the
 make target takes ``FLOW_OUT`` and ``COLLAR_SPEF`` to repeat them on the final layout.
+
+Release database
+----------------
+
+``make collar-paths`` on the database of record 017 with its sign-off SPEF at SS gave, in
+the ``func`` mode (slack in ps; collar gates and their delay on the input side):
+
+==========  ============  =====  ==================================  ==========
+Class       Path          Slack  Collar gates                        Gates (ps)
+==========  ============  =====  ==================================  ==========
+TLB tag     address       352.3  OR2x4, OAI21x1                      155.9
+TLB tag     data          286.4  OR2x2, NAND2x1                      167.6
+TLB tag     read, compare  93.7  none on the path                    0
+            and hit select
+TLB data    address       331.9  OR2x4, OAI21x1                      131.0
+TLB data    data          320.6  OR2x2, NAND2x1                      180.2
+TLB data    read          413.5  none on the path                    0
+Filter      address       269.1  NAND2x1, OAI21x1                    160.2
+Filter      read           93.2  none on the path                    0
+Group tags  address       277.3  AO32x1                              108.9
+Group tags  read          109.8  none on the path                    0
+SLB VSID    address       423.4  OAI22x1                             24.5
+SLB VSID    read          111.2  none on the path                    0
+SLB flags   address       407.9  OAI22x1                             63.3
+SLB flags   read          120.3  none on the path                    0
+==========  ============  =====  ==================================  ==========
+
+Write and chip enables keep 321 to 494 ps. As on run 010, no collar cell lies between any
+read data pin and the logic behind it, and every figure rests on the typical-only SRAM views.
