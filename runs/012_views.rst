@@ -126,3 +126,14 @@ Open
 - The SRAMs have no layout in the GDS, and every macro path inside the block rests on their
   typical-only views. The notes of the views say so.
 - The read-back is not a CI step.
+
+Release database
+----------------
+
+``make views views-check`` on the database of record 017, in its clean clone, wrote every
+view and read each back with no fault at any corner: 922 ports and Liberty pins (92 without
+arcs: ``test_mode``, ``scan_en`` and the 90 reserved input bits), 0 unmatched objects in the
+three SDCs, 76,008 nets in each SPEF with 149 unannotated drivers that drive no load, the
+abstract of 240.948 by 151.470 um with VDD and VSS on M9, and every LEF pin found in the GDS
+where the DEF has it. The clock tree path at the first slew is 265.6, 197.8 and 159.8 ps at
+slow, typical and fast.
