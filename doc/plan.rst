@@ -274,6 +274,13 @@ East strip     228.5 to 240.5    east port registers, reload engines, miss
                                  queue, R/C queue
 =============  ================  ===========================================
 
+The placement differs from the bands above in one way, which the picture in the
+README shows: the TLB's per-entry valid, changed and pointer flops fill the middle
+of the thread band between the two macro pairs, and the four tiles sit along the
+west edge around them, so threads 0 and 2 lie up to 50 um from their macros. The
+SLB paths meet timing there (release database, record 017), so the placer's
+choice was kept.
+
 The 256x64 macros have all pins on one vertical edge (M4), so they stand R0 or
 MY and pair back to back. The channels keep room for about five hold buffers
 at each macro input. The thread band was 56.8% dense at global placement
