@@ -43,3 +43,10 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 014_scan_flop_sizing,global_route,17.6,0.0,15.0,0,,76580,24583,68.9
 014_scan_flop_sizing,route,26.3,0.0,13.1,0,0,76580,24583,68.9
 014_scan_flop_sizing,eco,26.3,0.0,13.1,0,0,76580,24583,68.9
+017_release_signoff,synthesis,-15,,,,,61958,21847,
+017_release_signoff,place,21.9,0.0,-6.0,,,67857,23756,66.6
+017_release_signoff,cts,0.9,0.0,15.0,,,73256,24280,68.1
+017_release_signoff,global_route,52.1,0.0,15.0,0,,73947,24374,68.4
+017_release_signoff,route,55.2,0.0,12.3,0,0,73947,24374,68.4
+017_release_signoff,eco,55.2,0.0,12.3,0,0,73926,24374,68.4
+017_release_signoff_signoff,eco,68.9,0.0,12.2,0,0,73926,24374,68.9
