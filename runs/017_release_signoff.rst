@@ -67,3 +67,18 @@ Utilization after routing       68.9%           68.9%
 After the run the hand-off views, their read-back, the collar paths, the picture and the
 tool log excerpts were made from this database in the same clone: ``make views
 views-check collar-paths picture tool-logs``, all passing.
+
+Release run
+-----------
+
+``signoff run signoff/hron_mmu.toml -j 8 --release -D layout=/var/cache/hron_mmu/final/build/hron_mmu``
+ran from the project at commit 9c615f9, with the corrected bench and the figures of the
+clean rebuild in ``runs/signoff.csv`` (``build/signoff/release017``, 54 minutes)::
+
+  PASS  gatesim      22 of 22 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS hron_mmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock was compared and passed, and signoff/pending is empty. This is the release 1.0
+verdict.
