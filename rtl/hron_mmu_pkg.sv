@@ -2,7 +2,12 @@
 package hron_mmu_pkg;
 
   // SIZING
+  // A level sets the thread count by its design file (HRON_THREADS); 4 unless it does.
+`ifdef HRON_THREADS
+  parameter int THREADS = `HRON_THREADS;  // threads with their own SLB, 4 to 8
+`else
   parameter int THREADS = 4;               // threads with their own SLB, 4 to 8
+`endif
 
   localparam int SLB_ENTRIES = 32;
   localparam int SLB_EA_COPIES = 4;        // request EA registers per thread tile
