@@ -39,7 +39,9 @@ done
 rtl=()
 for file in "$@"; do rtl+=("$(realpath "$file")"); done
 # The RTL's clock gate wrapper instantiates the kit's ICG, which the sequential library describes.
-(cd "$out" && gatesyn ref --top "$top" --lib in/SEQ_R.lib \
+defines=()
+for define in ${EQ_DEFINES:-}; do defines+=(-D "$define"); done
+(cd "$out" && gatesyn ref --top "$top" "${defines[@]}" --lib in/SEQ_R.lib \
   --lib $platform/lib/NLDM/fakeram_256x64.lib --lib $platform/lib/NLDM/fakeram_32x46.lib \
   --remove-port scan_out -o in/ref.v --findings in/ref.findings "${rtl[@]}") > "$out/ref.log" 2>&1 \
   || { tail -20 "$out/ref.log"; exit 1; }

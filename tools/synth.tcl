@@ -32,7 +32,11 @@ set_dont_use {*DFFHQx4* *DFFL* *DFFASR* *DHL* *DLL* *SDF* *ICG* *x1p*_ASAP7* *xp
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+set defines {}
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}] {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_RTL)
 
 foreach sdc $::env(SYNTH_SDC) {
   read_sdc -read_dir /opt/signoff $sdc

@@ -1,22 +1,24 @@
 # TOOLS
 TOOLS_MK := 1
-FLOW_OUT ?= build/hron_mmu
+LEVEL ?= hron_mmu
+FLOW_OUT ?= build/$(LEVEL)
 FLOW_STAMPS ?= $(FLOW_OUT)/stamps
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
-TOOL_THREADS := 8
+# Pinned per level, so that runs repeat; both levels fit side by side on 15 cores.
+TOOL_THREADS := $(if $(filter hron_mmu8,$(LEVEL)),7,8)
 
 # SYNTHESIS
 $(FLOW_OUT)/synth.v: $(FLOW_STAMPS)/synth
 	@mkdir -p $(FLOW_OUT)/logs
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(FLOW_OUT) SYNTH_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC="$(FUNC_SDC)" \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC="$(FUNC_SDC)" \
 	$(SYNTHESIS) tools/synth.tcl > $(FLOW_OUT)/logs/synth.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/synth.log; exit 1)
 	@grep -h "FLOW-040\|PROOF-001" $(FLOW_OUT)/logs/synth.log
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own.
-LAYOUT_ENV = FLOW_BUILD=$(FLOW_OUT) FLOW_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_MODES="$(FLOW_MODES)"
+LAYOUT_ENV = FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(FLOW_OUT) FLOW_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_MODES="$(FLOW_MODES)"
 
 $(FLOW_OUT)/%.odb: $(FLOW_STAMPS)/%
 	@mkdir -p $(FLOW_OUT)/logs
@@ -35,7 +37,7 @@ timing: $(FLOW_OUT)/$(STAGE).odb
 # The final netlist against the RTL, with scan held off; only exit 0 passes.
 .PHONY: equivalence
 equivalence: $(FLOW_OUT)/final.odb
-	EQ_TOP=$(TOP) EQ_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	EQ_TOP=$(TOP) EQ_DEFINES="$(RTL_DEFINES)" EQ_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	bash tools/eqcheck.sh $(FLOW_OUT)/eqcheck $(FLOW_OUT)/final.v $(FLOW_OUT)/synth_stages $(RTL_FILES)
 
 # LOG EXCERPTS
