@@ -2,8 +2,13 @@
 
 SHELL := /bin/bash
 BUILD := build
+# LEVELS
+# hron_mmu is the four-thread block of release 1.0 and hron_mmu8 its eight-thread derivative,
+# both from the same RTL. make LEVEL=hron_mmu8 ... builds the derivative.
+LEVEL ?= hron_mmu
+LEVELS := hron_mmu8 hron_mmu
 TOP := hron_mmu
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 .PHONY: all model bench bench-four-state xcheck early signoff-function signoff ci clean
 
@@ -29,11 +34,11 @@ xcheck:
 	bash tests/xcheck.sh --self-test
 
 # SIGN-OFF
-early: $(BUILD)/$(TOP)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)/placed.def --out $(BUILD)/signoff/early
+early: $(FLOW_OUT)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/placed.def --out $(BUILD)/signoff/$(LEVEL)-early
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL)-function
 
 # The whole sign-off of a clean rebuild, then the checks that the command does not make.
 # The own scripts run even when the command fails, and the target fails if either did.

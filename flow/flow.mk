@@ -1,10 +1,14 @@
 # DESIGN
+LEVEL ?= hron_mmu
 TOP ?= hron_mmu
-FLOW_OUT ?= build/$(TOP)
+FLOW_OUT ?= build/$(LEVEL)
 FLOW_STAMPS ?= $(FLOW_OUT)/stamps
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON := $(if $(filter hron_mmu,$(LEVEL)),design.json,designs/$(LEVEL).json)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(DESIGN_JSON)")).get("defines") or {}).items()))')
+export DESIGN_JSON
 FUNC_SDC := constraints/func.sdc
 FLOW_MODES := func shift bist
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -21,8 +25,11 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The level's defines count among synthesis inputs.
 $(FLOW_STAMPS)/synth: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE
-	$(content_stamp)
+	@mkdir -p $(@D)
+	@(echo "defines: $(RTL_DEFINES)"; cat $(filter-out FORCE,$^)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(FLOW_STAMPS)/floorplan: $(FLOW_OUT)/synth.v $(SDC_FILES) flow/setup.tcl tools/hooks/layout.tcl flow/scan.tcl flow/floorplan.tcl flow/power.tcl FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/place: $(FLOW_OUT)/floorplan.odb flow/setup.tcl tools/hooks/layout.tcl flow/scan.tcl flow/place.tcl FORCE
@@ -85,11 +92,11 @@ $(FLOW_OUT)/placed.def: $(FLOW_OUT)/place.odb
 	cp $(FLOW_OUT)/place.def $@
 
 early-place: $(FLOW_OUT)/place.odb
-	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) --early $(FLOW_OUT)/place.def --out build/signoff/early
+	signoff run signoff/$(LEVEL).toml -j $(TOOL_THREADS) --early $(FLOW_OUT)/place.def --out build/signoff/$(LEVEL)-early
 
 # Setup, hold, limits and trees on extracted wires, as sign-off measures them.
 signoff-quick: $(FLOW_OUT)/final.gds
-	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) --only slack,electrical,clocks --out build/signoff/quick
+	signoff run signoff/$(LEVEL).toml -j $(TOOL_THREADS) --only slack,electrical,clocks --out build/signoff/$(LEVEL)-quick
 
 # SCAN SHIFT
 # Every chain of the final netlist flushed in shift mode; the bad case bypasses one flop.
@@ -117,7 +124,7 @@ layout-checks-bad: $(FLOW_OUT)/cts.odb
 # Through detailed routing at full size, then the checks, equivalence and the scan shift.
 ci-flow:
 	$(MAKE) final
-	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) --early $(FLOW_OUT)/place.def --out build/signoff/early
+	signoff run signoff/$(LEVEL).toml -j $(TOOL_THREADS) --early $(FLOW_OUT)/place.def --out build/signoff/$(LEVEL)-early
 	$(MAKE) layout-checks layout-checks-bad
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan check-floorplan-bad
@@ -161,7 +168,7 @@ collar-paths: $(FLOW_OUT)/final.odb
 # and the abstract at typical; KLayout finds the abstract's pins in the GDS where the DEF has
 # them. Each session must end with its own verdict, so that a crash does not pass for it.
 .PHONY: views-check views-check-bad
-VIEWS_CHECK := build/views_check
+VIEWS_CHECK := $(FLOW_OUT)/views_check
 PYTHON_EXE ?= python3
 read_views = set -o pipefail; status=0; \
   for corner in $(VIEW_CORNERS); do \
