@@ -362,3 +362,118 @@ M9      1.6 um, 10.8 um     1.9 um, 6.2 um      the conductance; 2 um is
 The denser M7 costs tracks on the least used signal layer (45 mm of wire in
 run 010). With the grid of run 011 the drop is 1.36% on VDD and 1.58% on VSS,
 both at the thread band's 32x46 macros.
+
+Eight-thread level
+------------------
+
+``hron_mmu8`` is the same RTL at ``THREADS`` = 8, which its design file sets
+(``designs/hron_mmu8.json``, define ``HRON_THREADS``). It has 33 macros, two
+32x46 macros for each of the eight threads, and the same ports, clocks, modes
+and limits as ``hron_mmu``. Its own settings are selected by the level in the
+flow scripts, so ``hron_mmu`` builds as released.
+
+Sizing
+~~~~~~
+
+==============================  ===========  ===========
+Figure                          hron_mmu     hron_mmu8
+==============================  ===========  ===========
+Cells at synthesis              61,983       78,761
+Registers                       16,252       22,068
+Registers of the thread tiles   5,220        10,440
+Cell area after the scan swap   11,032 um2   14,240 um2
+Macro area                      12,483 um2   13,028 um2
+==============================  ===========  ===========
+
+Each thread adds 1,305 registers (32 ESIDs of 38 bits, their write data and
+index) and about 4,200 synthesized cells, close to the 4,700 of run 005. At 66%
+the core is (14,240 + 13,028) / 0.66 = 41,315 um2, so 257.15 by 160.92 um at
+1.598:1 once rounded to sites and rows, and the die adds 1.08 um a side for
+the pins (259.31 by 163.08 um, 42,288 um2).
+
+Bands
+~~~~~
+
+The macro stack keeps the sizes of ``hron_mmu``: three rows of 42 um with
+4.32 um between them from the top of the core, the centre stack of 87.4 um
+and the east columns of 34 um with a 10 um channel before them, and the
+12 um east strip. The core is 11.6 um taller, so the rows under the stack
+grow from 14.7 to 25.2 um. What is left in the west goes to the thread tiles
+and to a strip for the TLB's entry flops.
+
+=============  ===============  ==============================================
+Band           x in core (um)   Contents
+=============  ===============  ==============================================
+Thread tiles   0 to 101.7       eight tiles in two columns of four, 50.9 by
+                                40.2 um each; the sixteen 32x46 macros in a
+                                spine at x = 50.9, each pair at the middle of
+                                its tile's height and facing its tile
+TLB strip      101.7 to 113.7   the TLB's valid, R, C and replacement flops,
+                                also placed in the rows under the stack
+Centre stack   113.7 to 201.2   filter macros 0 to 3, then the TLB as two rows
+                                of way-pairs facing their compare channels
+East columns   211.2 to 245.2   filter macros 4 to 7 and the group-tag macro
+East strip     245.2 to 257.2   east port registers, reload engines, queues
+=============  ===============  ==============================================
+
+The thread band is 16,366 um2, of which the macros and their halos take
+1,760. A tile's 1,340 registers (its SLB and its copies of the request EA)
+take 488 um2 and its compare logic about 310 um2 at synthesis, so the band
+starts near 45% and must stay at or under 70% at global placement. The
+TLB's 4,210 entry flops take 1,535 um2 of the 4,135 um2 of the strip and the
+rows under the stack.
+
+Regions
+~~~~~~~
+
+At four threads the placer put the TLB's entry flops in the middle of the
+thread band, and threads 0 and 2 ended up to 50 um from their macros. At
+eight threads this is designed. ``flow/regions.tcl`` makes one region for
+each tile, holding the registers whose names start with ``g_thread[n]`` and
+that tile's EA copies (``u_pipe.slb_lookup_ea[n]``), and one for the TLB's
+entry registers (``u_tlb``) over the strip and the rows under the stack. The
+regions are inclusive, so other cells may share them, and gates without a
+register follow their wires.
+
+Pin plan
+~~~~~~~~
+
+Each interface is one group on its own edge, in bit order (names sorted with
+their indices), and centred on the unit that it serves. ``flow/pins.tcl``
+computes every position from the die and the port list, so pins stay where
+they are from one layout of the level to the next, and writes them to
+``reports/pin_plan.csv``.
+
+==========  ======  =====  ===========  =================================
+Group       Edge    Layer  Pitch (um)   Centred on
+==========  ======  =====  ===========  =================================
+request     west    M4     0.384        the middle of the edge, at the
+                                        request register
+management  west    M4     0.384        just above the request group
+response    west    M4     0.384        just below the request group,
+                                        at the response register
+l2          east    M4     0.240        the middle of the edge, at the
+                                        reload engines
+snoop       east    M4     0.240        just above the L2 group
+rc          east    M4     0.240        just below the L2 group
+scan        south   M5     0.192        each pair under the stripe that
+                                        its chain covers
+control     south   M5     0.192        the middle of the edge (``clk``,
+                                        ``rst_n``, ``test_mode``,
+                                        ``scan_en``)
+ahb         south   M5     0.192        under the east columns, with
+                                        ``hclk`` and ``hresetn``
+==========  ======  =====  ===========  =================================
+
+Pins are 0.024 by 0.192 um on a track of their layer. The west groups span
+111 um of the 163 um edge and the east ones 122 um.
+
+Port timing
+~~~~~~~~~~~
+
+The request EA reaches 32 copies, four in each tile, as at four threads. The
+farthest copy sits in the top of tile 4, about 100 um east and 80 um north of
+the request pins, against 50 and 75 um at four threads. The input budget is
+833 - 330 - 25 = 478 ps, so the extra wire (about 30 ps buffered) fits. The
+copies are port registers, so the tree must hold their clock arrivals within
+the 41.65 ps port skew over a band 11.6 um taller than before.

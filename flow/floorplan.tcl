@@ -36,15 +36,17 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $site) * $site}]
 set core_height [expr {ceil($core_area / $core_width / $row) * $row}]
 
-# The outline was fixed at RTL freeze from the sizing above (run 010), so later netlists keep
-# the die, the bumps and the pins where they are.
-set frozen_width 238.788
-set frozen_height 149.31
-if {abs($core_width - $frozen_width) > 5.0 || abs($core_height - $frozen_height) > 3.0} {
-  puts [format "outline: the netlist asks for %.2f x %.2f um, the frozen outline is kept" $core_width $core_height]
+# Each level's outline is fixed at its first routed layout, so later netlists keep the die, the
+# bumps and the pins where they are: hron_mmu at RTL freeze (run 010).
+set frozen_outlines {hron_mmu {238.788 149.31}}
+if {[dict exists $frozen_outlines $level]} {
+  lassign [dict get $frozen_outlines $level] frozen_width frozen_height
+  if {abs($core_width - $frozen_width) > 5.0 || abs($core_height - $frozen_height) > 3.0} {
+    puts [format "outline: the netlist asks for %.2f x %.2f um, the frozen outline is kept" $core_width $core_height]
+  }
+  set core_width $frozen_width
+  set core_height $frozen_height
 }
-set core_width $frozen_width
-set core_height $frozen_height
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
@@ -129,8 +131,10 @@ foreach name [list [lindex $filters 7] [lindex $group_tags 0]] y [lrange $row_y 
   place_block $name [expr {$east_x + $large_width + $back_gap}] $y MY
 }
 
-# SLB macros: two per tile, tiles in two columns of THREADS/2 rows.
-set band_width $stack_x
+# SLB macros: two per tile, tiles in two columns of THREADS/2 rows. At eight threads a strip
+# beside the stack is kept for the TLB's entry flops, so the thread band ends before it.
+set tlb_strip [expr {$level eq "hron_mmu8" ? 12.0 : 0.0}]
+set band_width [expr {$stack_x - $tlb_strip}]
 set spine_x [expr {$band_width / 2}]
 set tiles_per_column [expr {[llength $slb_macros] / 4}]
 set tile_height [expr {$core_height / $tiles_per_column}]
@@ -153,9 +157,16 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
+if {$level eq "hron_mmu8"} {
+  source flow/regions.tcl
+}
+
 # PINS
 # West: requests, responses, management. East: L2, R/C stores, snoops. South: AHB, clocks,
-# resets and test pins.
+# resets and test pins. The eight-thread level places each pin by its own plan.
+if {$level eq "hron_mmu8"} {
+  source flow/pins.tcl
+} else {
 set west_pins [get_ports {req_* rsp_* mgmt_*}]
 set east_pins [get_ports {l2_* rc_* snp_*}]
 set south_pins [get_ports {ahb_* clk rst_n hclk hresetn test_mode scan_en}]
@@ -170,6 +181,7 @@ for {set i 0} {$i < $chains} {incr i} {
   set_io_pin_constraint -pin_names [get_ports [list "scan_in\[$i\]" "scan_out\[$i\]"]] -region [format "bottom:%.2f-%.2f" $low $high]
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}
 
 # TAPS
 # Rows stop 1.08 um from the macros; the channels keep room for the hold buffers at their pins.

@@ -30,7 +30,7 @@ $(FLOW_STAMPS)/synth: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE
 	@mkdir -p $(@D)
 	@(echo "defines: $(RTL_DEFINES)"; cat $(filter-out FORCE,$^)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(FLOW_STAMPS)/floorplan: $(FLOW_OUT)/synth.v $(SDC_FILES) flow/setup.tcl tools/hooks/layout.tcl flow/scan.tcl flow/floorplan.tcl flow/power.tcl FORCE
+$(FLOW_STAMPS)/floorplan: $(FLOW_OUT)/synth.v $(SDC_FILES) flow/setup.tcl tools/hooks/layout.tcl flow/scan.tcl flow/floorplan.tcl flow/regions.tcl flow/pins.tcl flow/power.tcl FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/place: $(FLOW_OUT)/floorplan.odb flow/setup.tcl tools/hooks/layout.tcl flow/scan.tcl flow/place.tcl FORCE
 	$(content_stamp)

@@ -1,5 +1,6 @@
 # SESSION
 set design hron_mmu
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "hron_mmu"}]
 set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
