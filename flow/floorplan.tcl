@@ -133,7 +133,7 @@ foreach name [list [lindex $filters 7] [lindex $group_tags 0]] y [lrange $row_y 
 
 # SLB macros: two per tile, tiles in two columns of THREADS/2 rows. At eight threads a strip
 # beside the stack is kept for the TLB's entry flops, so the thread band ends before it.
-set tlb_strip [expr {$level eq "hron_mmu8" ? 12.0 : 0.0}]
+set tlb_strip [expr {$level eq "hron_mmu8" ? 22.0 : 0.0}]
 set band_width [expr {$stack_x - $tlb_strip}]
 set spine_x [expr {$band_width / 2}]
 set tiles_per_column [expr {[llength $slb_macros] / 4}]

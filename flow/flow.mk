@@ -69,15 +69,34 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/gds.py
 
 # CHECKS
 # The floorplan and the final layout against the outline, Vt, scan, pin and layer targets.
+# The eight-thread level is also held to its pin plan, and its tiles to their macros at
+# global placement.
+LEVEL_CHECKS = $(if $(filter hron_mmu8,$(LEVEL)),--pin-plan $(FLOW_OUT)/reports/pin_plan.csv --global-place $(FLOW_OUT)/place_global.def)
 check-floorplan: $(FLOW_OUT)/final.odb
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_OUT)/floorplan.def --def $(FLOW_OUT)/final.def \
-	  --lefs "$(PLATFORM_LEFS)" --flow flow
+	  --lefs "$(PLATFORM_LEFS)" --flow flow --level $(LEVEL) $(LEVEL_CHECKS)
 
 # Every target must fail on the bad cases, each with its own message, and the check must end with
 # its own verdict, so that a crash does not pass for it.
 CHECK_BAD_MESSAGES := "core is .* not 1.6:1" "start utilization .* not 66%" "of the cells are SLVT" \
   "stands S, not upright" "lies in the keep-out" "is on the right edge, not the left" \
   "scan chains hold .* more than one apart" "scan flops are on no chain" "is routed on M8" "^check_floorplan: FAIL"
+ifeq ($(LEVEL),hron_mmu8)
+# Bad copies of the level's own layout: a pin off its plan, two pins swapped, tile 6 far from
+# its macros and an overfull thread band.
+CHECK_BAD8_MESSAGES := "pin req_ea.5. is at .* as planned" "group response is not in bit order" \
+  "tile 6 lies .* from its macros" "the thread band is .* dense, over 70%" "^check_floorplan: FAIL"
+check-floorplan-bad: $(FLOW_OUT)/final.odb
+	python3 tests/cases/floorplan8_bad.py $(FLOW_OUT)/final.def $(FLOW_OUT)/place_global.def \
+	  $(FLOW_OUT)/logs/floorplan_bad.def $(FLOW_OUT)/logs/floorplan_bad_global.def
+	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/logs/floorplan_bad.def --lefs "$(PLATFORM_LEFS)" --flow flow \
+	  --level $(LEVEL) --pin-plan $(FLOW_OUT)/reports/pin_plan.csv --global-place $(FLOW_OUT)/logs/floorplan_bad_global.def \
+	  > $(FLOW_OUT)/logs/check_floorplan_bad.log; test $$? -eq 1
+	@for message in $(CHECK_BAD8_MESSAGES); do \
+	  grep -q "$$message" $(FLOW_OUT)/logs/check_floorplan_bad.log || { echo "check_floorplan missed: $$message"; exit 1; }; \
+	done
+	@echo "check_floorplan fails on every bad case, as it must"
+else
 check-floorplan-bad:
 	@mkdir -p $(FLOW_OUT)/logs
 	python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad_start.def --def tests/cases/floorplan_bad.def \
@@ -86,6 +105,7 @@ check-floorplan-bad:
 	  grep -q "$$message" $(FLOW_OUT)/logs/check_floorplan_bad.log || { echo "check_floorplan missed: $$message"; exit 1; }; \
 	done
 	@echo "check_floorplan fails on every bad case, as it must"
+endif
 
 # The placed DEF under the name that the sign-off targets use.
 $(FLOW_OUT)/placed.def: $(FLOW_OUT)/place.odb

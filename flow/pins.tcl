@@ -90,8 +90,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   place_group scan_$chain bottom [list "scan_in\[$chain\]" "scan_out\[$chain\]"] $centre $south_pitch
 }
 place_group control bottom {clk rst_n test_mode scan_en} [expr {$die_width / 2}] $south_pitch
+# The AHB group sits between two scan pairs, at the stripe edge nearest the east columns' middle,
+# on every third track so that it fits there.
 set ahb [concat {hclk hresetn} [ports_matching {ahb_*}]]
-place_group ahb bottom $ahb [expr {$margin + $east_x + $large_width}] $south_pitch
+set stripe [expr {$core_width / $chains}]
+set ahb_centre [expr {$margin + round(($east_x + $large_width) / $stripe) * $stripe}]
+place_group ahb bottom $ahb $ahb_centre 3
 
 close $plan_file
 set unplaced {}

@@ -24,7 +24,13 @@ proc report_bands {file} {
       set east [expr {max($east, [$box xMax])}]
     }
   }
-  set bands [list thread [$core xMin] $west macros $west $east east_strip $east [$core xMax]]
+  set band_property [odb::dbDoubleProperty_find $block thread_band_east]
+  if {$band_property ne "NULL"} {
+    set band_east [expr {round([$band_property getValue] * $dbu)}]
+    set bands [list thread [$core xMin] $band_east tlb_strip $band_east $west macros $west $east east_strip $east [$core xMax]]
+  } else {
+    set bands [list thread [$core xMin] $west macros $west $east east_strip $east [$core xMax]]
+  }
   set out [open $file w]
   foreach {band low high} $bands {
     set rows 0.0
@@ -56,6 +62,15 @@ proc report_bands {file} {
 # A uniform target of 70% keeps the thread band, which holds most of the cells, at or under it.
 global_placement -timing_driven -density 0.70
 report_bands $build/reports/place_bands_global.txt
+
+# The tile and TLB regions have done their work once the cells are spread: released, they let
+# the clock tree and repair put buffers beside the cells that they drive.
+set block [ord::get_db_block]
+if {[llength [$block getRegions]]} {
+  write_def $build/place_global.def
+  foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+  foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+}
 
 # SCAN STITCH
 # Sixteen chains by location; a synchronizer's first stage is the flop named "first".

@@ -11,6 +11,7 @@ SOUTH = ("ahb_", "clk", "rst_n", "hclk", "hresetn", "test_mode", "scan_en", "sca
 ORIENTATIONS = {"N", "FN"}  # R0 and MY
 TOP_SIGNAL_LAYER = 7
 SLVT_SHARE = 0.25
+LEVEL = "hron_mmu"
 
 
 def read_lefs(paths):
@@ -63,6 +64,14 @@ def read_def(path):
         if match and place:
             design["pins"][match.group(1)] = (int(place.group(1)) / scale, int(place.group(2)) / scale,
                                               layer.group(1) if layer else "")
+    design["regions"] = {}
+    block = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    if block:
+        for entry in block.group(1).split(";"):
+            name = re.search(r"-\s+(\S+)", entry)
+            if name:
+                boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+                design["regions"][name.group(1)] = [tuple(int(value) / scale for value in box) for box in boxes]
     block = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if block:
         for entry in block.group(1).split(";\n"):
@@ -104,15 +113,17 @@ def check_start(design, masters, flow_text, failures):
     utilization = area / (width * height)
     print("floorplan: %.2f x %.2f um core (%.3f:1), start utilization %.1f%%" % (width, height, width / height, 100 * utilization))
 
-    # Once the outline is frozen at RTL freeze, it is held to the frozen size, and the start
+    # Once a level's outline is frozen, it is held to the frozen size, and the start
     # utilization of a later netlist is reported, since the outline no longer follows it.
-    frozen = [re.search(r"set frozen_%s ([\d.]+)" % side, flow_text) for side in ("width", "height")]
-    if all(frozen):
-        frozen_width, frozen_height = (float(value.group(1)) for value in frozen)
+    outlines = re.search(r"set frozen_outlines \{(.*)\}\s*$", flow_text, re.M)
+    frozen = re.findall(r"(\w+) \{([\d.]+) ([\d.]+)\}", outlines.group(1)) if outlines else []
+    frozen = {level: (float(width), float(height)) for level, width, height in frozen}
+    if LEVEL in frozen:
+        frozen_width, frozen_height = frozen[LEVEL]
         if abs(width - frozen_width) > 0.01 or abs(height - frozen_height) > 0.01:
             failures.append("floorplan: core is %.2f x %.2f um, not the frozen %.2f x %.2f um" % (width, height, frozen_width, frozen_height))
         else:
-            print("floorplan: the frozen outline, sized at RTL freeze; start utilization %.1f%% of this netlist" % (100 * utilization))
+            print("floorplan: the frozen outline of %s; start utilization %.1f%% of this netlist" % (LEVEL, 100 * utilization))
             return
     if abs(utilization - UTILIZATION) > 0.005:
         failures.append("floorplan: start utilization %.1f%%, not %.0f%%" % (100 * utilization, 100 * UTILIZATION))
@@ -299,13 +310,106 @@ def check(design, masters, flow_text, failures):
             failures.append("net %s is routed on %s" % (net, " ".join(sorted(high))))
 
 
+# PIN PLAN
+# Every pin where the plan put it, on its layer, and each group in plan order along its edge
+# with no pin of another group among its own.
+def check_pin_plan(design, plan_file, failures):
+    plan = []
+    for line in open(plan_file).read().splitlines()[1:]:
+        pin, group, edge, layer, x, y = line.split(",")
+        plan.append((pin, group, edge, layer, float(x), float(y)))
+    if not plan:
+        failures.append("pin plan %s lists no pins" % plan_file)
+        return
+    pins = {name.replace("\\", ""): place for name, place in design["pins"].items()}
+    moved = 0
+    for pin, group, edge, layer, x, y in plan:
+        if pin not in pins:
+            failures.append("pin %s of the plan is not in the layout" % pin)
+            continue
+        placed_x, placed_y, placed_layer = pins[pin]
+        if placed_layer != layer:
+            failures.append("pin %s is on %s, not %s as planned" % (pin, placed_layer, layer))
+        elif abs(placed_x - x) > 0.13 or abs(placed_y - y) > 0.13:
+            moved += 1
+            if moved <= 5:
+                failures.append("pin %s is at (%.3f, %.3f), not at (%.3f, %.3f) as planned" % (pin, placed_x, placed_y, x, y))
+    extra = sorted(set(pins) - {entry[0] for entry in plan} - {"VDD", "VSS"})
+    if extra:
+        failures.append("%d pins have no plan, such as %s" % (len(extra), extra[0]))
+    groups = {}
+    for pin, group, edge, layer, x, y in plan:
+        if pin in pins:
+            along = pins[pin][1] if edge in ("left", "right") else pins[pin][0]
+            groups.setdefault((group, edge), []).append((along, pin))
+    for (group, edge), members in groups.items():
+        positions = [along for along, _ in members]
+        if positions != sorted(positions):
+            failures.append("group %s is not in bit order along the %s edge" % (group, edge))
+        low, high = min(positions), max(positions)
+        for (other, other_edge), others in groups.items():
+            if other != group and other_edge == edge and any(low < along < high for along, _ in others):
+                failures.append("group %s has pins of group %s among its own" % (group, other))
+    print("pin plan: %d pins in %d groups, %d off the plan" % (len(plan), len(groups), moved))
+
+
+# TILES AT GLOBAL PLACEMENT
+# Each tile's registers beside its two SLB macros, and the thread band at most 70% full.
+TILE_DISTANCE_UM = 30.0
+THREAD_BAND_DENSITY = 0.70
+
+
+def check_tiles(design, masters, failures):
+    regions = design.get("regions", {})
+    tiles = sorted((name for name in regions if name.startswith("tile_")), key=lambda name: int(name[5:]))
+    if not tiles:
+        failures.append("the placed layout holds no tile regions")
+        return
+    band_east = max(box[2] for name in tiles for box in regions[name])
+    core = core_box(design)
+    for name in tiles:
+        thread = int(name[5:])
+        registers = [(x, y) for component, (master, x, y, _) in design["components"].items()
+                     if x is not None and master.startswith("SDFH")
+                     and component.replace("\\", "").startswith("g_thread[%d]." % thread)]
+        macros = [(x, y, masters[master]["size"]) for component, (master, x, y, _) in design["components"].items()
+                  if master == "fakeram_32x46" and component.replace("\\", "").startswith("g_thread[%d]." % thread)]
+        if not registers or len(macros) != 2:
+            failures.append("tile %d: %d registers and %d SLB macros found" % (thread, len(registers), len(macros)))
+            continue
+        centre = (sum(x for x, _ in registers) / len(registers), sum(y for _, y in registers) / len(registers))
+        macro_centre = (sum(x + size[0] / 2 for x, _, size in macros) / 2, sum(y + size[1] / 2 for _, y, size in macros) / 2)
+        distance = abs(centre[0] - macro_centre[0]) + abs(centre[1] - macro_centre[1])
+        farthest = max(abs(x - macro_centre[0]) + abs(y - macro_centre[1]) for x, y in registers)
+        print("tile %d: %d registers, centre %.1f um from its macros, farthest %.1f um" % (thread, len(registers), distance, farthest))
+        if distance > TILE_DISTANCE_UM:
+            failures.append("tile %d lies %.1f um from its macros, over %.0f um" % (thread, distance, TILE_DISTANCE_UM))
+    rows = sum(max(0.0, min(row[2], band_east) - row[0]) * (row[3] - row[1]) for row in design["rows"] if row[0] < band_east)
+    cells = 0.0
+    for component, (master, x, y, _) in design["components"].items():
+        if x is None or master not in masters or masters[master]["class"].startswith("BLOCK") or master.startswith("TAPCELL"):
+            continue
+        width, height = masters[master]["size"]
+        if core[0] <= x + width / 2 < band_east:
+            cells += width * height
+    density = cells / max(rows, 1e-9)
+    print("thread band: x %.1f to %.1f um, %.1f%% dense at global placement" % (core[0], band_east, 100 * density))
+    if density > THREAD_BAND_DENSITY:
+        failures.append("the thread band is %.1f%% dense, over %.0f%%" % (100 * density, 100 * THREAD_BAND_DENSITY))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", help="placed or final layout")
     parser.add_argument("--floorplan", help="layout as the floorplan left it")
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--flow", required=True, help="folder of the flow's stage scripts")
+    parser.add_argument("--level", default="hron_mmu")
+    parser.add_argument("--pin-plan", help="the level's pin plan (CSV)")
+    parser.add_argument("--global-place", help="layout at global placement, with its regions")
     args = parser.parse_args()
+    global LEVEL
+    LEVEL = args.level
     flow_text = ""
     for stage in ("floorplan", "place", "cts", "route", "eco"):
         flow_text += open("%s/%s.tcl" % (args.flow, stage)).read()
@@ -315,6 +419,13 @@ def main():
         check_start(read_def(args.floorplan), masters, flow_text, failures)
     if args.def_file:
         check(read_def(args.def_file), masters, flow_text, failures)
+    if args.pin_plan:
+        if args.def_file:
+            check_pin_plan(read_def(args.def_file), args.pin_plan, failures)
+        else:
+            failures.append("a pin plan needs the final layout")
+    if args.global_place:
+        check_tiles(read_def(args.global_place), masters, failures)
     if not args.floorplan and not args.def_file:
         failures.append("no layout given")
     for failure in failures:
