@@ -40,12 +40,28 @@ early: $(FLOW_OUT)/placed.def
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL)-function
 
-# The whole sign-off of a clean rebuild, then the checks that the command does not make.
-# The own scripts run even when the command fails, and the target fails if either did.
-signoff: gds
+# The whole sign-off of a clean rebuild of both levels, then the checks that the command does
+# not make. The two layouts are built side by side, each on its own pinned thread count, and
+# signed off one after the other. The own scripts run even when the command fails, and the
+# target fails if either did.
+.PHONY: signoff-level
+signoff:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) -k xcheck scan-shift check-floorplan equivalence || status=1; \
+	mkdir -p $(BUILD); \
+	$(MAKE) gds LEVEL=hron_mmu8 > $(BUILD)/layout_hron_mmu8.log 2>&1 & layout=$$!; \
+	$(MAKE) gds LEVEL=hron_mmu || status=1; \
+	wait $$layout || { status=1; tail -20 $(BUILD)/layout_hron_mmu8.log; }; \
+	for level in $(LEVELS); do \
+	  $(MAKE) signoff-level LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
+
+# The eight-thread level is signed off on six jobs, to stay within the machine's memory.
+SIGNOFF_JOBS = $(if $(filter hron_mmu8,$(LEVEL)),6,8)
+signoff-level: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(LEVEL) || status=1; \
+	$(MAKE) -k xcheck scan-shift check-floorplan equivalence LEVEL=$(LEVEL) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

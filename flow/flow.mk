@@ -121,10 +121,10 @@ signoff-quick: $(FLOW_OUT)/final.gds
 # SCAN SHIFT
 # Every chain of the final netlist flushed in shift mode; the bad case bypasses one flop.
 scan-shift: $(FLOW_OUT)/final.odb
-	bash tests/scan_shift.sh $(FLOW_OUT)/final.v
+	FLOW_OUT=$(FLOW_OUT) bash tests/scan_shift.sh $(FLOW_OUT)/final.v
 
 scan-shift-bad: $(FLOW_OUT)/final.odb
-	! bash tests/scan_shift.sh $(FLOW_OUT)/final.v tests/cases/scan_broken_chain.txt
+	! FLOW_OUT=$(FLOW_OUT) bash tests/scan_shift.sh $(FLOW_OUT)/final.v tests/cases/scan_broken_chain.txt
 	grep -q "scan_shift: chain 5 FAIL" $(FLOW_OUT)/scan_shift_scan_broken_chain/sim.log
 	@echo "scan_shift fails on the broken chain, as it must"
 

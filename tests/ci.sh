@@ -21,14 +21,34 @@ step() {
   fi
 }
 
-# FUNCTION: design, bench, coverage and mutants by the sign-off command
-step function signoff run signoff/hron_mmu.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+# FUNCTION: design, bench, coverage and mutants by the sign-off command, for each level
+for level in hron_mmu8 hron_mmu; do
+  step function-$level signoff run signoff/$level.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-$level
+done
 
 # FOUR-STATE RESET CHECK, seen to fail on its bad case first
-step xcheck bash tests/xcheck.sh --self-test
+step xcheck-hron_mmu8 env DESIGN_JSON=designs/hron_mmu8.json bash tests/xcheck.sh --self-test
+step xcheck-hron_mmu env DESIGN_JSON=design.json bash tests/xcheck.sh --self-test
 
-# FLOW AT FULL SIZE THROUGH DETAILED ROUTING, WITH ITS CHECKS
-step flow make ci-flow
+# FLOWS AT FULL SIZE THROUGH DETAILED ROUTING, WITH THEIR CHECKS
+# Both levels side by side, each on its own pinned thread count.
+flows() {
+  local started=$SECONDS
+  mkdir -p build
+  make ci-flow LEVEL=hron_mmu8 > build/ci_flow_hron_mmu8.log 2>&1 &
+  local eight=$!
+  make ci-flow LEVEL=hron_mmu > build/ci_flow_hron_mmu.log 2>&1
+  local four=$?
+  wait $eight
+  local status=$?
+  for level in hron_mmu8 hron_mmu; do
+    echo "--- ci-flow $level"
+    grep -h "^place \|^cts \|^global_route \|^route \|^eco \|^final \|PASS\|FAIL\|as it must" build/ci_flow_$level.log
+  done
+  echo "flows: $((SECONDS - started)) s"
+  [ $four -eq 0 ] && [ $status -eq 0 ]
+}
+step flows flows
 
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${names[*]}"

@@ -3,12 +3,13 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-netlist=${1:-build/hron_mmu/final.v}
+layout=${FLOW_OUT:-build/hron_mmu}
+netlist=${1:-$layout/final.v}
 bad_case=${2:-}
-report=${SCAN_REPORT:-build/hron_mmu/reports/scan_chains.txt}
-out=build/hron_mmu/scan_shift
+report=${SCAN_REPORT:-$layout/reports/scan_chains.txt}
+out=$layout/scan_shift
 if [ -n "$bad_case" ]; then
-  out=build/hron_mmu/scan_shift_$(basename "$bad_case" .txt)
+  out=$layout/scan_shift_$(basename "$bad_case" .txt)
 fi
 rm -rf "$out"
 mkdir -p "$out"

@@ -3,8 +3,13 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/tb/xcheck
+design=${DESIGN_JSON:-design.json}
+build=build/tb/xcheck_$(basename "$design" .json)
 mkdir -p "$build"
+defines=()
+for define in $(python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' "$design"); do
+  defines+=("-D$define")
+done
 cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Runs the four-state reset check on the given design files, or on the
@@ -16,16 +21,16 @@ check() {
   if [ $# -gt 0 ]; then
     printf '%s\n' rtl/hron_mmu_pkg.sv "$@" > "$list"
   else
-    python3 - > "$list" <<'PY'
-import glob, json, os
-design = json.load(open("design.json")) if os.path.exists("design.json") else {}
+    python3 - "$design" > "$list" <<'PY'
+import glob, json, os, sys
+design = json.load(open(sys.argv[1])) if os.path.exists(sys.argv[1]) else {}
 rtl = list(design.get("files") or ["rtl/hron_mmu_pkg.sv"])
 rtl = [f for f in rtl if f.endswith("_pkg.sv")] + sorted(f for f in set(rtl + glob.glob("rtl/*.sv")) if not f.endswith("_pkg.sv"))
 print("\n".join(rtl + [f for f in ("sim/fakeram_256x64.sv", "sim/fakeram_32x46.sv") if os.path.exists(f)]))
 PY
   fi
   printf '%s\n' tb/xcheck_tb.sv "$cell_model" >> "$list"
-  bash tools/simulate.sh run four-state "$build" xcheck_tb "$list" > "$build/$name.log" 2>&1
+  bash tools/simulate.sh run four-state "$build" xcheck_tb "$list" "${defines[@]}" > "$build/$name.log" 2>&1
   local status=$?
   if [ $status -eq 0 ] && grep -q "^XCHECK PASS" "$build/$name.log"; then
     echo "PASS $name"
