@@ -68,7 +68,7 @@
   task automatic test_workload();
     int window = 2000;
     watchdog_cycles = 30000;
-    standard_setup(0, thread_count(6), 2, 8, 4);
+    standard_setup(0, thread_count(8), 2, 8, 4);
     warm_all();
 
     // Snoops that miss the filter or fall outside the table
@@ -91,7 +91,7 @@
     end
     for (int extra = 0; extra < 8; extra++) begin
       pool_request_t request;
-      request.thread = 3'(random_range(0, thread_count(6) - 1));
+      request.thread = 3'(random_range(0, thread_count(8) - 1));
       request.ea = random64();
       request.req_type = (extra % 2 == 0) ? REAL : LOAD;
       u_requests.pool.push_back(request);
@@ -105,6 +105,7 @@
     u_scoreboard.window_snoops = 0;
     u_scoreboard.window_cycles = 0;
     u_scoreboard.window_ready_low = 0;
+    foreach (u_scoreboard.window_thread_lookups[thread]) u_scoreboard.window_thread_lookups[thread] = 0;
     u_scoreboard.check_hit_latency = 1;
     u_scoreboard.window_open = 1;
     cycles(window);
@@ -125,6 +126,10 @@
     if (u_scoreboard.window_snoops != u_scoreboard.window_cycles)
       fail($sformatf("%0d snoops in %0d cycles although none needs a walk", u_scoreboard.window_snoops,
                      u_scoreboard.window_cycles));
+    for (int thread = 0; thread < THREADS; thread++) begin
+      if (u_scoreboard.window_thread_lookups[thread] == 0)
+        fail($sformatf("no translated lookup of thread %0d in the measured window", thread));
+    end
   endtask
 
   // MEMORY BIST
@@ -1247,6 +1252,22 @@
     wait_quiet(20000);
   endtask
 
+  // Every thread's SLB is invalidated in turn, upwards, and all pages are looked up after each
+  // one, so an invalidation that reached another thread or missed its own shows.
+  task automatic every_thread_invalidate();
+    for (int thread = 0; thread < THREADS; thread++) begin
+      int live = 0;
+      foreach (pages[page]) begin
+        segment_t segment = segments[pages[page].segment];
+        if (segment.thread == thread && segment.index % 2 == 0) live++;
+      end
+      if (live == 0) fail($sformatf("no page of a valid SLB entry of thread %0d before its invalidation", thread));
+      mgmt(OP_SLB_INVALIDATE_THREAD, 3'(thread), '0);
+      foreach (pages[page]) issue(page, LOAD);
+      wait_quiet(20000);
+    end
+  endtask
+
   task automatic test_mgmt();
     int page;
     int segment;
@@ -1432,6 +1453,10 @@
     foreach (pages[other]) issue(other, STORE);
     wait_quiet();
     every_slb_entry();
+
+    // The four-thread level leaves this out, because its release figures were taken without it
+    // and its sign-off compares them.
+    if (THREADS > 4) every_thread_invalidate();
   endtask
 
   // CONSTRAINED RANDOM

@@ -134,6 +134,7 @@ module scoreboard
   int window_max_latency = 0;
   int window_min_latency = 1000;
   int window_ready_low = 0;
+  int window_thread_lookups[8];   // accepted translations with an SLB match, by thread
   bit check_hit_latency = 0;
   int expected_hit_latency = 7;
 
@@ -510,6 +511,7 @@ module scoreboard
       cut.delete(req_tag);
       accepted_count++;
       if (window_open) window_accepted++;
+      if (window_open && !req_type[TYPE_REAL] && request.segment >= 0) window_thread_lookups[req_thread]++;
     end
 
     // Management
