@@ -37,8 +37,9 @@ set core_width [expr {ceil(sqrt($core_area * $aspect) / $site) * $site}]
 set core_height [expr {ceil($core_area / $core_width / $row) * $row}]
 
 # Each level's outline is fixed at its first routed layout, so later netlists keep the die, the
-# bumps and the pins where they are: hron_mmu at RTL freeze (run 010).
-set frozen_outlines {hron_mmu {238.788 149.31}}
+# bumps and the pins where they are: hron_mmu at RTL freeze (run 010), hron_mmu8 at its first
+# routed layout (run 019).
+set frozen_outlines {hron_mmu {238.788 149.31} hron_mmu8 {257.148 160.92}}
 if {[dict exists $frozen_outlines $level]} {
   lassign [dict get $frozen_outlines $level] frozen_width frozen_height
   if {abs($core_width - $frozen_width) > 5.0 || abs($core_height - $frozen_height) > 3.0} {

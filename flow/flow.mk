@@ -238,6 +238,7 @@ views-check-bad:
 # PICTURE
 # Cells coloured by unit and macros outlined, from the final DEF. A saved layout is drawn with
 # make picture FLOW_OUT=build/NAME -o build/NAME/final.odb, so that it is not built again.
+PICTURE_PNG = doc/$(if $(filter hron_mmu,$(LEVEL)),layout,layout_$(LEVEL)).png
 picture: $(FLOW_OUT)/final.odb
-	PICTURE_LEFS="$(PLATFORM_LEFS)" PICTURE_DEF=$(FLOW_OUT)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 \
+	PICTURE_LEFS="$(PLATFORM_LEFS)" PICTURE_DEF=$(FLOW_OUT)/final.def PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=640 \
 	klayout -zz -r flow/picture.py

@@ -36,11 +36,24 @@ dict set region_patterns tlb_entries {^u_tlb\.}
 # Registers by name. A gate joins the region that holds more than half of the registers and
 # gates next to it that already have a place, over a few rounds outward from the registers;
 # nets of more than 32 pins (clocks, resets, enables, the EA broadcast) are not followed.
+# Gates on a macro's pins join no region, so that the TLB's way compare stays in its channels.
 set member {}
 set gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set on_macro 0
+  foreach iterm [expr {[string match SDFH* [$master getName]] ? {} : [$inst getITerms]}] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} { set on_macro 1 }
+    }
+  }
+  if {$on_macro} {
+    dict set member $inst top
+    continue
+  }
   set name [string map {\\ {}} [$inst getName]]
   if {[string match SDFH* [$master getName]]} {
     dict set member $inst top

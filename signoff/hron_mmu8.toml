@@ -1,4 +1,4 @@
-include = ["signoff/hron_mmu8.limits.toml"]
+include = ["signoff/hron_mmu8.limits.toml", "signoff/hron_mmu8_bumps.toml"]
 design = "designs/hron_mmu8.json"
 
 # The layout folder; a sign-off of a saved layout gives -D layout=FOLDER.
