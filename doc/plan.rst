@@ -399,41 +399,65 @@ The macro stack keeps the sizes of ``hron_mmu``: three rows of 42 um with
 and the east columns of 34 um with a 10 um channel before them, and the
 12 um east strip. The core is 11.6 um taller, so the rows under the stack
 grow from 14.7 to 25.2 um. What is left in the west goes to the thread tiles
-and to a strip for the TLB's entry flops.
+and to a strip for the TLB's entry logic.
 
 =============  ===============  ==============================================
 Band           x in core (um)   Contents
 =============  ===============  ==============================================
-Thread tiles   0 to 101.7       eight tiles in two columns of four, 50.9 by
-                                40.2 um each; the sixteen 32x46 macros in a
-                                spine at x = 50.9, each pair at the middle of
-                                its tile's height and facing its tile
-TLB strip      101.7 to 113.7   the TLB's valid, R, C and replacement flops,
-                                also placed in the rows under the stack
+Thread tiles   0 to 91.7        an 8 um strip along the west edge for the
+                                request and response registers, then eight
+                                tiles in two columns of four, 37.9 or 45.9 by
+                                39 um; the sixteen 32x46 macros in a spine at
+                                x = 45.9, each pair at the middle of its
+                                tile's height and facing its tile
+TLB strip      91.7 to 113.7    the TLB's entry flops and their set decode
+                                and read select, which also fill the rows
+                                under the stack
 Centre stack   113.7 to 201.2   filter macros 0 to 3, then the TLB as two rows
                                 of way-pairs facing their compare channels
 East columns   211.2 to 245.2   filter macros 4 to 7 and the group-tag macro
 East strip     245.2 to 257.2   east port registers, reload engines, queues
 =============  ===============  ==============================================
 
-The thread band is 16,366 um2, of which the macros and their halos take
-1,760. A tile's 1,340 registers (its SLB and its copies of the request EA)
-take 488 um2 and its compare logic about 310 um2 at synthesis, so the band
-starts near 45% and must stay at or under 70% at global placement. The
-TLB's 4,210 entry flops take 1,535 um2 of the 4,135 um2 of the strip and the
-rows under the stack.
+The strip is 22 um wide because the TLB's entry logic is larger than its
+flops. The 4,210 TLB registers (0.3645 um2 each after the scan swap) come with
+about 17,900 gates of set decode, write enables and read select, 3,500 um2 in
+all, and the strip and the rows under the stack offer 5,420 um2 of rows. With
+a 12 um strip that region was 88.6% full at global placement.
+
+A tile holds its thread's 1,305 registers, the thread's 144 EA copies and its
+lookup valid (1,450 registers), and about 1,720 gates, 700 um2 in all. The
+tiles of column A give up the west strip and are 37.9 um wide, so they start
+near 60% and those of column B near 50%. The thread band as a whole was 54.0%
+dense at global placement in run 019, under the 70% that the review set.
 
 Regions
 ~~~~~~~
 
 At four threads the placer put the TLB's entry flops in the middle of the
 thread band, and threads 0 and 2 ended up to 50 um from their macros. At
-eight threads this is designed. ``flow/regions.tcl`` makes one region for
-each tile, holding the registers whose names start with ``g_thread[n]`` and
-that tile's EA copies (``u_pipe.slb_lookup_ea[n]``), and one for the TLB's
-entry registers (``u_tlb``) over the strip and the rows under the stack. The
-regions are inclusive, so other cells may share them, and gates without a
-register follow their wires.
+eight threads this is designed. ``flow/regions.tcl`` makes one region for each
+tile and one for the TLB's entry logic, over the boxes above. Registers join by
+name: ``g_thread[n]``, the tile's lookup valid and its 144 bits of the flat EA
+copy vector (``u_pipe.slb_lookup_ea``, 144 bits a thread) to tile n, and
+``u_tlb`` to the TLB region. A gate then joins a region when more than half of
+its neighbours that already have a region hold that one, over four rounds
+outward from the registers, without following nets of more than 32 pins.
+Gates on a macro's pins join no region, so that the way compare stays in its
+channels.
+
+The placer closes a region to every other cell, whatever its type. The tile
+boxes therefore leave the 8 um west strip and 1.08 um channels between the
+tiles, and the 4,800 um2 of cells outside every region (pipeline, reload,
+snoop, queues, control) had 8,940 um2 of rows, 53.7%. The regions hold only
+for global placement. ``flow/place.tcl`` writes the layout with its regions
+(``place_global.def``, which the floorplan check reads) and then releases
+them, so that the clock tree, the port buffers and the repairs can put their
+cells beside the cells that they drive. Legalizing then moves cells by less
+than a site row or two.
+
+At global placement in run 019 each tile's register centre lay 18.9 to 20.9
+um from the centre of its two macros, and its farthest register 51 to 58 um.
 
 Pin plan
 ~~~~~~~~
