@@ -961,6 +961,33 @@
     start = $realtime;
     issue_all(newer, LOAD);
     foreach (newer[index]) expect_refetch(newer[index], start, "lookup after a snoop of each entry's group");
+
+    // Four more fills of each full set, issued in a random order, must again replace all four
+    // ways. In way order a pointer that took its value from other sets' victims would still step
+    // through the four ways, because the neighbouring fills do. Left out of the four-thread level
+    // for the reason given in the management test.
+    if (THREADS > 4) begin
+      int shuffled[$];
+      for (int way = 0; way < 4; way++) begin
+        for (int set = 0; set < 256; set++) shuffled.push_back(page_in_set(way_segment[way], set, 2, 1, 1));
+      end
+      foreach (shuffled[index]) begin
+        if (shuffled[index] < 0 || tlb_set(pages[shuffled[index]].vpn) != index % 256) begin
+          fail("every TLB entry: bench built the shuffled pages wrongly");
+          return;
+        end
+      end
+      for (int index = shuffled.size() - 1; index > 0; index--) begin
+        int other = random_range(0, index);
+        int page = shuffled[index];
+        shuffled[index] = shuffled[other];
+        shuffled[other] = page;
+      end
+      issue_all(shuffled, LOAD);
+      start = $realtime;
+      issue_all(shuffled, LOAD);
+      expect_all_hit(shuffled, start, "four fills of each set in a random order");
+    end
     u_l2.latency_min = 4;
     u_l2.latency_max = 20;
     u_l2.beat_gap_max = 3;
@@ -1268,6 +1295,43 @@
     end
   endtask
 
+  // Every SLB entry of every thread holds each ESID, VSID and flag bit at both values over three
+  // passes: random fields in 256 MB segments, their complement, then 1 TB segments. Each entry
+  // gets one page with PP 01, whose privileged store, problem-state store and fetch give the
+  // entry's Ks, Kp and N.
+  task automatic every_slb_field();
+    slb_entry_t previous[8][32];
+    for (int pass = 0; pass < 3; pass++) begin
+      int first = segments.size();
+      for (int thread = 0; thread < THREADS; thread++) begin
+        for (int index = 0; index < 32; index++) begin
+          int segment = add_segment(thread, index, pass == 2, chance(50), chance(50), chance(50));
+          if (pass == 1) begin
+            slb_entry_t entry = previous[thread][index];
+            segments[segment].entry.esid = ~entry.esid;
+            segments[segment].entry.vsid = ~entry.vsid;
+            segments[segment].entry.key_priv = ~entry.key_priv;
+            segments[segment].entry.key_problem = ~entry.key_problem;
+            segments[segment].entry.no_execute = ~entry.no_execute;
+          end
+          previous[thread][index] = segments[segment].entry;
+        end
+      end
+      for (int segment = first; segment < segments.size(); segment++) load_segment(segment);
+      clear_pages();
+      for (int segment = first; segment < segments.size(); segment++) begin
+        if (add_page(segment, 2'b01, 0, 1, 1) < 0) fail($sformatf("no page placed for SLB entry %0d of thread %0d",
+                                                               segments[segment].index, segments[segment].thread));
+      end
+      foreach (pages[page]) begin
+        issue(page, STORE);
+        issue(page, STORE | PROBLEM);
+        issue(page, FETCH);
+      end
+      wait_quiet(20000);
+    end
+  endtask
+
   task automatic test_mgmt();
     int page;
     int segment;
@@ -1454,9 +1518,12 @@
     wait_quiet();
     every_slb_entry();
 
-    // The four-thread level leaves this out, because its release figures were taken without it
-    // and its sign-off compares them.
-    if (THREADS > 4) every_thread_invalidate();
+    // The four-thread level leaves these out, because its release figures were taken without
+    // them and its sign-off compares them.
+    if (THREADS > 4) begin
+      every_thread_invalidate();
+      every_slb_field();
+    end
   endtask
 
   // CONSTRAINED RANDOM
