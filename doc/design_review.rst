@@ -236,3 +236,108 @@ Second review
        keeps its way reserved for one more cycle.
      - ``+test=reload``, ``fills_in_quick_succession`` (fails on the earlier
        victim choice)
+
+Eight-thread level review
+-------------------------
+
+The eight-thread level (``hron_mmu8``) changes the floorplan and the budgets, so its plan
+was reviewed against the requirements and the specification before its first routed
+layout, by a reviewer who had no part in it. The review worked on the floorplan, the first
+placements and the synthesized netlist, with timing of its own at SS. Findings R8-3 and R8-4
+were shown on the first placements and were fixed before run 019.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R8-1
+     - The request register ``r0`` takes the request port, the replay data
+       and the fill VPN from the engines in the east strip, and its set field
+       drives the victim select over the TLB's entry flops. At the first
+       placement it sat near the TLB (``r0[11]`` at 177.5, 95.0 um) and
+       setup failed by 3.7 ps on ``r0[11]`` to ``p1_victim_valid[3]``. One
+       port bit lay 204 um from its pin with 9.5 ps to spare, and
+       ``req_ready``, ``mgmt_ready`` and ``rsp_valid`` sat near x = 178 um.
+     - high
+     - Once the tile regions held their gates and the way compare left the
+       TLB region (R8-3, R8-5), the port fields of ``r0`` settled at the west
+       edge (median x 5.5 um in run 019) and ``rsp_ra``, ``rsp_attr`` and
+       ``rsp_tag`` within 7.2 um of it. The set field stays beside the TLB,
+       where its victim select is. ``req_ready``, ``mgmt_ready`` and
+       ``rsp_valid`` are decided from the pipeline's state and stay at x = 174
+       to 179 um. Their paths meet the west budgets, so they get no region.
+     - run 019 sign-off, ports and slack (setup +38.8 ps at SS, port skew 9.1 ps)
+   * - R8-2
+     - The cycle-1 SLB path (an EA copy through the ESID compare and encode
+       into ``g_thread[5].u_slb.ram_addr[1]``) failed by 0.9 ps at
+       placement, with the copies outside their tiles. The clock tree was
+       expected to cost 15 ps more.
+     - high
+     - No change to the RTL. With the copies in their tiles (R8-3) and the
+       repair free to size the scan flops (run 014), the path reached +10.1
+       ps after the tree and +30.3 ps after routing in run 019.
+     - run 019 sign-off, slack
+   * - R8-3
+     - The EA copies are one flat vector, so the tile pattern matched bit
+       indexes instead of threads. 1,144 of the 1,152 copies stayed outside
+       the tiles, and those of column B landed in the centre stack, up to
+       68.5 um from their comparators.
+     - high
+     - A copy joins tile ``bit / 144``. Each tile now holds 1,450 registers.
+     - floorplan log of run 019; ``make check-floorplan``, tile distances
+   * - R8-4
+     - The placer closes a region to all other cells. The first regions
+       covered the whole thread band and stopped global placement at 123.5%
+       in the rest of the core. With a 12 um TLB strip the TLB region was
+       88.6% full, because 4,210 registers bring about 20,000 gates.
+     - high
+     - A 22 um TLB strip, an 8 um west strip and 1.08 um channels between
+       the tiles outside every region, and the regions released after global
+       placement. The bands were 54.0, 60.6, 61.4 and 60.4% at global
+       placement in run 019.
+     - ``make check-floorplan`` (thread band at most 70%, seen to fail at
+       77.1% on its bad case)
+   * - R8-5
+     - The gate vote pulled 1,154 of the 1,359 sinks of the TLB macros' read
+       data into the TLB region, so the way compare left its channels (a
+       median of 72 um from the way-1 tag pins).
+     - medium
+     - Gates on a macro's pins join no region.
+     - record 020, TLB way compare and hit select +80.6 ps at SS
+   * - R8-6
+     - The configuration of ``hron_mmu8`` had no bump feed, so sign-off would
+       have fed every M9 strap and left out the M8 and M9 drop, where the
+       sixteen 32x46 macros of the spine draw about 77 mA.
+     - medium
+     - ``scripts/bumps.py --no-denser`` writes the level's bumps, 9 by 5 at
+       28.8 by 32.6 um, never closer than 28 um, into
+       ``signoff/hron_mmu8_bumps.toml``.
+     - run 019 sign-off, ir: 1.48% on VDD and 1.55% on VSS
+   * - R8-7
+     - The plan's eight-thread section gave a 12 um strip, 1,340 registers a
+       tile and inclusive regions, which the flow and the placer contradict.
+     - medium
+     - The plan's Bands and Regions were rewritten from run 019.
+     - Hron-MMU plan, Eight-thread level
+   * - R8-8
+     - The outline of ``hron_mmu8`` was not frozen, so a new netlist would
+       move the die, the pins and the bumps.
+     - low
+     - Frozen at its first routed layout (257.148 by 160.92 um core, die
+       259.308 by 163.08 um, 42,288 um2). The die-area goal joins the
+       locked limits.
+     - ``make check-floorplan`` (frozen outline)
+   * - R8-9
+     - The power grid generator reports M2 rails beside 15 macros with no
+       via up over two strap pitches (PDN-0257), such as a 21.5 um rail
+       above thread 0's VSID macro. Seven such rails are reported at four
+       threads, where sign-off passed.
+     - low
+     - None. Sign-off's grid check finds no supply shape without a path to
+       the pins, and its IR check no drop above 1.55% (run 019).
+     - run 019 sign-off, grid and ir

@@ -50,3 +50,9 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 017_release_signoff,route,55.2,0.0,12.3,0,0,73947,24374,68.4
 017_release_signoff,eco,55.2,0.0,12.3,0,0,73926,24374,68.4
 017_release_signoff_signoff,eco,68.9,0.0,12.2,0,0,73926,24374,68.9
+019_eight_thread_layout,place,26.4,0.0,-6.4,,,87039,27881,67.4
+019_eight_thread_layout,cts,10.1,0.0,15.0,,,94613,28638,69.2
+019_eight_thread_layout,global_route,22.7,0.0,15.0,0,,95675,28737,69.4
+019_eight_thread_layout,route,30.3,0.0,12.7,0,0,95675,28737,69.4
+019_eight_thread_layout,eco,30.3,0.0,12.7,0,0,95676,28737,69.4
+019_eight_thread_layout_signoff,eco,38.8,0.0,12.2,0,0,95643,28737,70.0
