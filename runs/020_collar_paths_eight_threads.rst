@@ -44,9 +44,9 @@ SLB flags   data          460.7      AO21          87.9      0           281.8
 ==========  ============  =========  ============  ========  ==========  =========
 
 The collar gates cost 24 to 190 ps on input paths that keep 132 to 500 ps of slack. The
-TLB's address and data paths lost about 55 ps against record 013, mostly in the buffers
-after the shared OR2, since the TLB's registers now stand in the strip west of the stack and
-drive across its width.
+TLB's address and data paths kept 71 to 140 ps less than on the release database of record
+013, mostly in the buffers after the shared OR2, since the TLB's registers now stand in the
+strip west of the stack and drive across its width.
 
 Read side
 ---------
@@ -65,7 +65,7 @@ SLB flags                   ``u_tlb.row_set``                99.1       99.1    
 
 No read path holds a cell that a collar or its select reaches. The collars' compare is one
 more load on the read data, as at four threads. The way compare and hit select keep 80.6 ps
-(93.7 ps at four threads), and the SLB read into the TLB's set index 91.3 ps across the
+(93.7 ps on the release database of record 013), and the SLB read into the TLB's set index 91.3 ps across the
 wider band. In ``bist`` the collars' own compare into the fail flags keeps 92.9 ps at the
 worst (TLB tag).
 
