@@ -501,3 +501,43 @@ the request pins, against 50 and 75 um at four threads. The input budget is
 833 - 330 - 25 = 478 ps, so the extra wire (about 30 ps buffered) fits. The
 copies are port registers, so the tree must hold their clock arrivals within
 the 41.65 ps port skew over a band 11.6 um taller than before.
+
+Power and grid
+~~~~~~~~~~~~~~
+
+On the workload at TT the eight-thread level draws 153.6 mW (sign-off of run 019), 30.9
+mW more than ``hron_mmu``. Almost all of it is the eight added 32x46 macros at their
+Liberty's 3.37 mW each. Summed by unit and by band with ``scripts/power_by_unit.py``:
+
+===============================  ========  =========
+Unit                             mW        Share
+===============================  ========  =========
+256x64 macros (17)               68.4      44.5%
+32x46 macros (16)                53.9      35.1%
+Clock tree buffers               8.7       5.7%
+TLB logic                        6.2       4.0%
+Lookup pipe and compare          4.7       3.0%
+Gates without a unit name        4.5       3.0%
+Reload, snoop, R/C, inval        6.2       4.1%
+Thread tiles' registers          0.6       0.4%
+AHB, configuration, BIST         0.4       0.3%
+===============================  ========  =========
+
+=====================  ===============  =======  ======================
+Band                   x (um)           mW       Current at 0.70 V
+=====================  ===============  =======  ======================
+Thread tiles           1.08 to 92.83    64.3     91.9 mA, 4.4 W/mm2
+TLB strip              92.83 to 114.8   5.4      7.7 mA
+Macro stack, columns   114.8 to 246.2   80.5     115.1 mA, 3.8 W/mm2
+East strip             246.2 to 258.2   3.3      4.7 mA
+=====================  ===============  =======  ======================
+
+The thread band is now the densest part of the block, and its current sits in the spine,
+where each pair of 32x46 macros draws 9.6 mA within 25 um as at four threads. The tiles
+are 40 um high, so the pairs stand 40 um apart in each column, against 75 um at four
+threads. The grid of ``hron_mmu`` was sized for exactly such a pair (M7 at 5.4 um, so no
+macro current runs more than 2.7 um along M6), and a pair's neighbours 40 um away share
+none of its M6 and M7 straps, so the grid is kept. The bumps follow the 28 um
+checkerboard, fitted to the die without coming closer than 28 um (9 by 5 at 28.8 by 32.6
+um). The worst static drop in run 019 was 1.48% on VDD at thread 0's VSID macro and 1.55%
+on VSS at thread 6's flags macro, against 1.36% and 1.58% at four threads.

@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("instances", help="power/instances.tsv of a sign-off run")
 parser.add_argument("--macro-mw", action="append", default=[], metavar="MASTER=MW",
                     help="power that the sign-off configuration adds to each instance of a macro")
+parser.add_argument("--def", dest="def_file", help="the layout, to sum by band as well")
+parser.add_argument("--bands", help="band edges in um along x, such as 1.08,92.83,258.23")
 args = parser.parse_args()
 added = {name: float(value) for name, value in (entry.split("=") for entry in args.macro_mw)}
 
@@ -30,6 +32,14 @@ UNITS = [
 # SUMS BY UNIT
 totals = defaultdict(float)
 counts = defaultdict(int)
+places = {}
+if args.def_file:
+    text = open(args.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    for name, master, x in re.findall(r"^\s*- (\S+) (\S+) \+ (?:SOURCE \S+ \+ )?(?:PLACED|FIXED|FIRM) \( (-?\d+) -?\d+ \)", text, re.M):
+        places[name.replace("\\", "")] = int(x) / units
+edges = [float(edge) for edge in args.bands.split(",")] if args.bands else []
+band_totals = defaultdict(float)
 with open(args.instances) as table:
     for row in csv.DictReader(table, delimiter="\t"):
         cell = row["cell"]
@@ -37,6 +47,11 @@ with open(args.instances) as table:
         watts = float(row["total_w"])
         if cell.startswith(("FILLER", "TAPCELL", "DECAP")):
             continue
+        if edges:
+            if name not in places:
+                raise SystemExit(f"power_by_unit: {name} is not in the layout")
+            band = next((index for index in range(len(edges) - 1) if edges[index] <= places[name] < edges[index + 1]), None)
+            band_totals[band] += watts + (added.get(cell, 0.0) / 1000 if cell.startswith("fakeram") else 0.0)
         if cell.startswith("fakeram"):
             macro_class = "SRAM macros, " + cell
             totals[macro_class] += watts + added.get(cell, 0.0) / 1000
@@ -59,3 +74,6 @@ print(f"{'Unit':{width}}  {'Cells':>7}  {'mW':>7}  {'Share':>6}")
 for unit, watts in sorted(totals.items(), key=lambda item: -item[1]):
     print(f"{unit:{width}}  {counts[unit]:7d}  {watts * 1000:7.2f}  {100 * watts / grand:5.1f}%")
 print(f"{'Total':{width}}  {sum(counts.values()):7d}  {grand * 1000:7.2f}")
+for band, watts in sorted(band_totals.items(), key=lambda item: (item[0] is None, item[0] or 0)):
+    where = "outside the bands" if band is None else f"x {edges[band]:.2f} to {edges[band + 1]:.2f} um"
+    print(f"band {where}: {watts * 1000:.2f} mW, {watts / 0.7 * 1000:.1f} mA at 0.70 V")
