@@ -536,8 +536,8 @@ The thread band is now the densest part of the block, and its current sits in th
 where each pair of 32x46 macros draws 9.6 mA within 25 um as at four threads. The tiles
 are 40 um high, so the pairs stand 40 um apart in each column, against 75 um at four
 threads. The grid of ``hron_mmu`` was sized for exactly such a pair (M7 at 5.4 um, so no
-macro current runs more than 2.7 um along M6), and a pair's neighbours 40 um away share
-none of its M6 and M7 straps, so the grid is kept. The bumps follow the 28 um
+macro current runs more than 2.7 um along M6), and most of a pair's drop arises on that
+short run, so the grid is kept and run 019 measured it. The bumps follow the 28 um
 checkerboard, fitted to the die without coming closer than 28 um (9 by 5 at 28.8 by 32.6
 um). The worst static drop in run 019 was 1.48% on VDD at thread 0's VSID macro and 1.55%
 on VSS at thread 6's flags macro, against 1.36% and 1.58% at four threads.
