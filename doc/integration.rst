@@ -326,6 +326,60 @@ Core and software
 - A BIST start written after done, while the unit still clears its snoop filter, is kept
   and begins when the clearing ends (Hron-MMU interface, section Memory test).
 
+Eight-thread level
+------------------
+
+``hron_mmu8`` is the same unit with its own SLB for eight threads: the same ports,
+registers, clocks, resets, modes and budgets, and 33 SRAM macros (sixteen 32x46). Its die is
+259.308 by 163.08 um (42,288 um2), frozen at its first routed layout. Its views carry the
+same names as those of ``hron_mmu`` (the cell is ``hron_mmu`` in the GDS, LEF, Liberty and
+netlist) and are written by ``make views LEVEL=hron_mmu8`` into ``build/hron_mmu8/views``.
+A parent instantiates one level or the other, never both.
+
+Its pins follow a fixed plan (Hron-MMU plan, Eight-thread level), so they stay where they
+are from one layout of the level to the next. Each interface is one group on its own edge,
+in bit order (names sorted with their indices), on every eighth M4 track on the west, every
+fifth on the east, and every fourth or third M5 track on the south.
+``build/hron_mmu8/reports/pin_plan.csv`` lists every pin's position, and the floorplan
+check holds the routed layout to it. Pins of the routed DEF of run 019:
+
+=================  =====  =====  ========  =====================  =========
+Interface          Edge   Layer  In / out  Span (um)              Pitch (um)
+=================  =====  =====  ========  =====================  =========
+Request            west   M4     81 / 1    y 65.820 to 96.924     0.384
+Response           west   M4     0 / 73    y 35.772 to 63.420     0.384
+Management         west   M4     134 / 1   y 99.276 to 150.732    0.384
+L2 reload          east   M4     263 / 52  y 43.740 to 119.100    0.240
+R/C stores         east   M4     5 / 129   y 9.564 to 41.484      0.240
+Snoops             east   M4     58 / 1    y 121.356 to 135.276   0.240
+AHB-Lite           south  M5     52 / 34   x 220.044 to 232.284   0.144
+hclk, hresetn      south  M5     2 / 0     x 219.756 to 219.900   0.144
+clk, rst_n, test   south  M5     4 / 0     x 129.276 to 129.852   0.192
+Scan               south  M5     16 / 16   x 8.940 to 250.188     0.192
+=================  =====  =====  ========  =====================  =========
+
+The control pins (``clk``, ``rst_n``, ``test_mode``, ``scan_en``, in that order) sit at the
+middle of the south edge. Each scan pair sits under the middle of the 16.07 um stripe that
+its chain covers.
+
+=======================================  ==========================================
+Figure                                   hron_mmu8, run 019
+=======================================  ==========================================
+M9 straps                                41 VDD and 42 VSS, 1.9 um every 6.2 um
+Power on the workload, TT                153.6 mW (macros 122.2 mW)
+Current per rail at 0.70 V               219.4 mA
+Worst static drop                        1.48% VDD, 1.55% VSS, at the SLB macros
+Model feed                               9 by 5 bumps at 28.8 by 32.6 um, 16 um
+                                         pads, 174 feed points a rail
+Clock tree path, typical view            278.5, 208.0 and 169.6 ps at slow,
+                                         typical and fast, at the first slew
+Scan                                     16 chains of 1,379 or 1,380 flops
+Memory BIST                              5,141 ``clk`` cycles for all 33 macros
+=======================================  ==========================================
+
+The parent's share of the drop is 3% less the block's, 1.52% on VDD and 1.45% on VSS for
+run 019, with bumps no sparser than the model feed. BIST_FAIL_SMALL holds sixteen flags.
+
 What these notes rest on
 ------------------------
 

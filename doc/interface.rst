@@ -14,15 +14,15 @@ testbench needs is stated here once. Internal structure is in the plan.
 Clocks and resets
 -----------------
 
-==========  =====================================================================
-Signal      Use
-==========  =====================================================================
-``clk``     Main clock, 833 ps. Every port except ``ahb_*`` is sampled and
-            driven on its rising edge.
-``rst_n``   Active-low reset of the ``clk`` domain, asynchronous at the pin.
-``hclk``    AHB-Lite fabric clock, 1250 ps, asynchronous to ``clk``.
-``hresetn`` Active-low reset of the ``hclk`` domain, asynchronous at the pin.
-==========  =====================================================================
+===========  =====================================================================
+Signal       Use
+===========  =====================================================================
+``clk``      Main clock, 833 ps. Every port except ``ahb_*`` is sampled and
+             driven on its rising edge.
+``rst_n``    Active-low reset of the ``clk`` domain, asynchronous at the pin.
+``hclk``     AHB-Lite fabric clock, 1250 ps, asynchronous to ``clk``.
+``hresetn``  Active-low reset of the ``hclk`` domain, asynchronous at the pin.
+===========  =====================================================================
 
 Each reset is synchronized inside the block (two ``clk`` or ``hclk`` edges),
 so it must be held low for at least four edges of its clock. Both resets may

@@ -174,13 +174,13 @@ registers and the reload engines take ``test_mode | scan_en`` as test enable,
 and the synchronous reset is part of each gate's enable, so gated registers see
 an edge during reset.
 
-==========  ============  ==========  ==============================  ========
+==========  =============  ===========  ==============================  ========
 Mode        ``test_mode``  ``scan_en``  Clocks                          Collars
-==========  ============  ==========  ==============================  ========
-``func``    0             0           ``clk`` 833 ps, ``hclk`` 1250    function
-``bist``    0             0           ``clk`` 833 ps, ``hclk`` 1250    BIST
-``shift``   1             1           both 10 ns from the tester       function
-==========  ============  ==========  ==============================  ========
+==========  =============  ===========  ==============================  ========
+``func``    0              0            ``clk`` 833 ps, ``hclk`` 1250   function
+``bist``    0              0            ``clk`` 833 ps, ``hclk`` 1250   BIST
+``shift``   1              1            both 10 ns from the tester      function
+==========  =============  ===========  ==============================  ========
 
 In ``bist`` the collar select register of ``mbist_ctrl`` is held at 1 by case
 analysis, so the timed paths are the march's.

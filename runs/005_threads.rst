@@ -21,12 +21,12 @@ like for like: a thread costs about 4,700 synthesized cells.
 
 Placement measured at two sizes, after global placement with its timing-driven repair:
 
-=======  ====================  ==========================
+=======  =====================  ==========================
 THREADS  Cells after placement  Routed cells
-=======  ====================  ==========================
-8        89,572 (run 002)      97,334 (run 003)
-4        76,278                about 82,800 (projected)
-=======  ====================  ==========================
+=======  =====================  ==========================
+8        89,572 (run 002)       97,334 (run 003)
+4        76,278                 about 82,800 (projected)
+=======  =====================  ==========================
 
 The layout added 8.7% from placement to routing at 8 threads (tree, hold and repair
 buffers). Applied to 4 threads this gives about 82,800 routed cells, and about 86,400 at 5,

@@ -133,8 +133,9 @@ Class       Path          Slack  Collar gates                        Gates (ps)
 ==========  ============  =====  ==================================  ==========
 TLB tag     address       352.3  OR2x4, OAI21x1                      155.9
 TLB tag     data          286.4  OR2x2, NAND2x1                      167.6
-TLB tag     read, compare  93.7  none on the path                    0
-            and hit select
+TLB tag     read,          93.7  none on the path                    0
+            compare and
+            hit select
 TLB data    address       331.9  OR2x4, OAI21x1                      131.0
 TLB data    data          320.6  OR2x2, NAND2x1                      180.2
 TLB data    read          413.5  none on the path                    0

@@ -40,7 +40,7 @@ Run                   Task               What it holds the unit to
                                          to a page with C clear sends exactly one C store, and a
                                          second store none. A snoop of each set's group removes
                                          all four entries, and the next lookup reads the new PTE.
-``+test=reload``      reload_across_     On each engine in turn, a reload waits to answer behind a
+``+test=reload``      reload_across\_    On each engine in turn, a reload waits to answer behind a
                       resize             full R/C queue while the table changes between 2^12 and
                                          2^13 groups. A request accepted after CONFIG_STATUS.pending
                                          reads zero joins the refetch and must get the RPN from the
@@ -51,7 +51,7 @@ Run                   Task               What it holds the unit to
 ``+test=mgmt``        no_execute_misses  Eight fetches from a no-execute segment wait in the miss
                                          queue behind held reloads, and each gets the no-execute
                                          fault.
-``+test=cases``       replay_under_      A reload found by the secondary hash is snooped while the
+``+test=cases``       replay_under\_     A reload found by the secondary hash is snooped while the
                       snoop              replay of its request is in flight. The replay's R store
                                          must go to the secondary group. This runs on every engine
                                          and miss-queue entry that a reload can hold.
@@ -221,7 +221,8 @@ Mutants, control draw           9 of 20, 45%         17 of 20, 85%
 Line coverage                   99.608%              99.609%
 Branch coverage                 99.298%              99.13%
 RTL simulation, eleven runs     4.5 s                11.5 s
-Longest run                     28,033 cycles (bist) 43,624 cycles (reload)
+Longest run                     28,033 cycles        43,624 cycles
+                                (bist)               (reload)
 Mutation check                  3,148 s              1,012 s
 ==============================  ===================  =====================
 

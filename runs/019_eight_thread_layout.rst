@@ -34,15 +34,14 @@ Setup WNS after placement            -3.7 ps         +26.4 ps
 Flow and sign-off
 -----------------
 
-==================  =========  ========  ========  ========  =========  =====  ======
-Stage               WNS (ps)   TNS (ps)  Hold      Overflow  Router     Cells  Util.
-                                         (ps)                DRC
-==================  =========  ========  ========  ========  =========  =====  ======
-place               +26.4      0.0       -6.4                           87,039 67.4%
-cts                 +10.1      0.0       +15.0                          94,613 69.2%
-global route        +22.7      0.0       +15.0     0                    95,675 69.4%
-route, eco          +30.3      0.0       +12.7     0         0          95,676 69.4%
-==================  =========  ========  ========  ========  =========  =====  ======
+============  ========  ========  =========  ========  ==========  ======  ======
+Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  Router DRC  Cells   Util.
+============  ========  ========  =========  ========  ==========  ======  ======
+place         +26.4     0.0       -6.4                             87,039  67.4%
+cts           +10.1     0.0       +15.0                            94,613  69.2%
+global route  +22.7     0.0       +15.0      0                     95,675  69.4%
+route, eco    +30.3     0.0       +12.7      0         0           95,676  69.4%
+============  ========  ========  =========  ========  ==========  ======  ======
 
 The whole sign-off of this layout (``signoff run signoff/hron_mmu8.toml -j 6 -D
 layout=build/run019 --out build/signoff/run019``) passed 27 checks and failed two::
