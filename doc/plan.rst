@@ -500,7 +500,11 @@ farthest copy sits in the top of tile 4, about 100 um east and 80 um north of
 the request pins, against 50 and 75 um at four threads. The input budget is
 833 - 330 - 25 = 478 ps, so the extra wire (about 30 ps buffered) fits. The
 copies are port registers, so the tree must hold their clock arrivals within
-the 41.65 ps port skew over a band 11.6 um taller than before.
+the 41.65 ps port skew over a band 11.6 um taller than before. In the sign-off of
+run 019 the 1,891 port registers of ``clk``, the 1,152 EA copies among them, lay
+within 9.0 ps of their mean arrival at SS (275.6 ps) and 9.1 ps at FF, the
+farthest being a snoop port register, not a copy. The request EA reached its
+copies with 105 ps to spare at placement.
 
 Power and grid
 ~~~~~~~~~~~~~~
