@@ -962,31 +962,34 @@
     issue_all(newer, LOAD);
     foreach (newer[index]) expect_refetch(newer[index], start, "lookup after a snoop of each entry's group");
 
-    // Four more fills of each full set, issued in a random order, must again replace all four
-    // ways. In way order a pointer that took its value from other sets' victims would still step
-    // through the four ways, because the neighbouring fills do. Left out of the four-thread level
-    // for the reason given in the management test.
+    // Two rounds of four more fills of each full set, each round issued in its own random
+    // order, must again replace all four ways. In way order a pointer that took its value from
+    // other sets' victims would still step through the four ways, because the neighbouring fills
+    // do, and one random order leaves such a pointer a small chance to do the same. Left out of
+    // the four-thread level for the reason given in the management test.
     if (THREADS > 4) begin
-      int shuffled[$];
-      for (int way = 0; way < 4; way++) begin
-        for (int set = 0; set < 256; set++) shuffled.push_back(page_in_set(way_segment[way], set, 2, 1, 1));
-      end
-      foreach (shuffled[index]) begin
-        if (shuffled[index] < 0 || tlb_set(pages[shuffled[index]].vpn) != index % 256) begin
-          fail("every TLB entry: bench built the shuffled pages wrongly");
-          return;
+      for (int round = 0; round < 2; round++) begin
+        int shuffled[$];
+        for (int way = 0; way < 4; way++) begin
+          for (int set = 0; set < 256; set++) shuffled.push_back(page_in_set(way_segment[way], set, 2 + round, 1, 1));
         end
+        foreach (shuffled[index]) begin
+          if (shuffled[index] < 0 || tlb_set(pages[shuffled[index]].vpn) != index % 256) begin
+            fail("every TLB entry: bench built the shuffled pages wrongly");
+            return;
+          end
+        end
+        for (int index = shuffled.size() - 1; index > 0; index--) begin
+          int other = random_range(0, index);
+          int page = shuffled[index];
+          shuffled[index] = shuffled[other];
+          shuffled[other] = page;
+        end
+        issue_all(shuffled, LOAD);
+        start = $realtime;
+        issue_all(shuffled, LOAD);
+        expect_all_hit(shuffled, start, $sformatf("four fills of each set in random order %0d", round));
       end
-      for (int index = shuffled.size() - 1; index > 0; index--) begin
-        int other = random_range(0, index);
-        int page = shuffled[index];
-        shuffled[index] = shuffled[other];
-        shuffled[other] = page;
-      end
-      issue_all(shuffled, LOAD);
-      start = $realtime;
-      issue_all(shuffled, LOAD);
-      expect_all_hit(shuffled, start, "four fills of each set in a random order");
     end
     u_l2.latency_min = 4;
     u_l2.latency_max = 20;
