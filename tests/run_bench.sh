@@ -10,27 +10,29 @@ case $simulator in
   four-state) state=four-state ;;
   *) echo "usage: run_bench.sh [verilator|four-state] [RUN]"; exit 2 ;;
 esac
-build=build/tb/$simulator
+design=${DESIGN_JSON:-design.json}
+build=build/tb/$simulator-$(basename "$design" .json)
 mkdir -p "$build"
 
 # SOURCES
 cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-python3 - "$build/files.f" "$build/runs.txt" "$cell_model" <<'PY'
+python3 - "$build/files.f" "$build/runs.txt" "$cell_model" "$design" <<'PY'
 import json, os, sys, glob
-files, runs, cell_model = sys.argv[1:4]
-design = json.load(open("design.json"))
+files, runs, cell_model, design_file = sys.argv[1:5]
+design = json.load(open(design_file))
 rtl = list(design["files"])
 rtl = [f for f in rtl if f.endswith("_pkg.sv")] + sorted(f for f in set(rtl + glob.glob("rtl/*.sv")) if not f.endswith("_pkg.sv"))
 bench = design["bench"]["files"]
 macros = [f for f in ("sim/fakeram_256x64.sv", "sim/fakeram_32x46.sv") if os.path.exists(f) and f not in rtl + bench]
+defines = ["+define+%s=%s" % item for item in (design.get("defines") or {}).items()]
 with open(files, "w") as out:
-    for name in rtl + macros + bench + [cell_model]:
+    for name in defines + rtl + macros + bench + [cell_model]:
         out.write(name + "\n")
 with open(runs, "w") as out:
     for entry in design["bench"]["plusargs"]:
         out.write(entry + "\n")
 PY
-period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design")
 
 # BUILD
 bash tools/simulate.sh build $state "$build" hron_mmu_tb "$build/files.f"
