@@ -341,12 +341,13 @@ are from one layout of the level to the next. Each interface is one group on its
 in bit order (names sorted with their indices), on every eighth M4 track on the west, every
 fifth on the east, and every fourth or third M5 track on the south.
 ``build/hron_mmu8/reports/pin_plan.csv`` lists every pin's position, and the floorplan
-check holds the routed layout to it. Pins of the routed DEF of run 019:
+check holds the routed layout to it. Pins of the release database of ``hron_mmu8`` (record
+021):
 
 =================  =====  =====  ========  =====================  =========
 Interface          Edge   Layer  In / out  Span (um)              Pitch (um)
 =================  =====  =====  ========  =====================  =========
-Request            west   M4     81 / 1    y 65.820 to 96.924     0.384
+Request            west   M4     81 / 1    y 65.772 to 96.876     0.384
 Response           west   M4     0 / 73    y 35.772 to 63.420     0.384
 Management         west   M4     134 / 1   y 99.276 to 150.732    0.384
 L2 reload          east   M4     263 / 52  y 43.740 to 119.100    0.240
@@ -363,22 +364,25 @@ middle of the south edge. Each scan pair sits under the middle of the 16.07 um s
 its chain covers.
 
 =======================================  ==========================================
-Figure                                   hron_mmu8, run 019
+Figure                                   hron_mmu8, release database (record 021)
 =======================================  ==========================================
 M9 straps                                41 VDD and 42 VSS, 1.9 um every 6.2 um
-Power on the workload, TT                153.6 mW (macros 122.2 mW)
-Current per rail at 0.70 V               219.4 mA
-Worst static drop                        1.48% VDD, 1.55% VSS, at the SLB macros
+Power on the workload, TT                153.8 mW (macros 122.2 mW)
+Current per rail at 0.70 V               219.7 mA
+Worst static drop, VDD                   1.80% (12.6 mV), at a clock buffer
+                                         beside the TLB (152.4, 70.5 um)
+Worst static drop, VSS                   1.55% (10.9 mV), at thread 6's flags
+                                         macro (50.2, 55.1 um)
 Model feed                               9 by 5 bumps at 28.8 by 32.6 um, 16 um
                                          pads, 174 feed points a rail
-Clock tree path, typical view            278.5, 208.0 and 169.6 ps at slow,
+Clock tree path, typical view            297.9, 224.8 and 184.2 ps at slow,
                                          typical and fast, at the first slew
 Scan                                     16 chains of 1,379 or 1,380 flops
 Memory BIST                              5,141 ``clk`` cycles for all 33 macros
 =======================================  ==========================================
 
-The parent's share of the drop is 3% less the block's, 1.52% on VDD and 1.45% on VSS for
-run 019, with bumps no sparser than the model feed. BIST_FAIL_SMALL holds sixteen flags.
+The parent's share of the drop is 3% less the block's, 1.20% on VDD and 1.45% on VSS, with
+bumps no sparser than the model feed. BIST_FAIL_SMALL holds sixteen flags.
 
 What these notes rest on
 ------------------------
@@ -389,6 +393,10 @@ What these notes rest on
 - The views of the release database were read back by ``make views-check`` with no fault at
   any corner, and the pins of their LEF and GDS matched the DEF. Its typical view gives a
   clock tree path of 265.6, 197.8 and 159.8 ps at slow, typical and fast at the first slew.
+- The figures of ``hron_mmu8`` come from the whole sign-off of its release database
+  (record 021). Its views were read back by ``make views-check`` with no fault at any
+  corner, the pins of their LEF and GDS matched the DEF, and no arc of its models runs
+  through any of its 33 macros.
 - The drop is static, with ideal supplies at the model bumps. No dynamic drop was
   analysed, and the parent's share above holds only for a feed at least as good as the
   model.
