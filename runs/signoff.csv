@@ -17,3 +17,21 @@ hron_mmu,setup_slack_ns,0.068932
 hron_mmu,synth_cells,61958
 hron_mmu,timed_endpoints,103606
 hron_mmu,wire_length_um,612754
+hron_mmu8,bench_bist_cycles,5141
+hron_mmu8,bench_cycles,5755
+hron_mmu8,bench_hit_latency_cycles,7
+hron_mmu8,bench_lookup_rate_pct,100
+hron_mmu8,bench_snoop_rate_pct,100
+hron_mmu8,cell_area_um2,15921.5
+hron_mmu8,core_area_um2,41380.3
+hron_mmu8,die_area_um2,42287.9
+hron_mmu8,excepted_endpoints,396
+hron_mmu8,exceptions,16
+hron_mmu8,hold_slack_ns,0.014663
+hron_mmu8,max_delays_ns,12.083
+hron_mmu8,period_ns,0.833
+hron_mmu8,power_mw,153.771
+hron_mmu8,setup_slack_ns,0.04078
+hron_mmu8,synth_cells,78728
+hron_mmu8,timed_endpoints,140002
+hron_mmu8,wire_length_um,858292
