@@ -25,7 +25,10 @@ and about 4,700 synthesized cells, and throughput does not depend on it. The
 requirements ask for about 82,000 placed cells, counted as the sign-off counts
 them (the clock tree and hold buffers included). Synthesis at 4, 5 and 6
 threads and placement at 4 and 8 put 4 threads nearest that figure (run 005),
-so the block is built with ``THREADS`` = 4 and 25 macros.
+so the block is built with ``THREADS`` = 4 and 25 macros. The eight-thread level that the
+requirements plan is built beside it as ``hron_mmu8`` (section Eight-thread level), and its
+measured counts are recorded there as they are: 98,337 placed cells, 20% over the
+requirements' estimate.
 
 ====================  =========  =======================================
 Memory                Count      Use
@@ -379,6 +382,8 @@ Sizing
 Figure                          hron_mmu     hron_mmu8
 ==============================  ===========  ===========
 Cells at synthesis              61,983       78,761
+Cells as sign-off counts them   61,958       78,728
+Placed cells (record 021)       73,926       98,337
 Registers                       16,252       22,068
 Registers of the thread tiles   5,220        10,440
 Cell area after the scan swap   11,032 um2   14,240 um2

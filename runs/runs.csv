@@ -56,3 +56,9 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 019_eight_thread_layout,route,30.3,0.0,12.7,0,0,95675,28737,69.4
 019_eight_thread_layout,eco,30.3,0.0,12.7,0,0,95676,28737,69.4
 019_eight_thread_layout_signoff,eco,38.8,0.0,12.2,0,0,95643,28737,70.0
+021_release_1_1_hron_mmu8,place,18.0,0.0,-6.2,,,87107,27881,67.4
+021_release_1_1_hron_mmu8,cts,18.6,0.0,15.0,,,94946,28658,69.3
+021_release_1_1_hron_mmu8,global_route,15.6,0.0,15.0,0,,96174,28776,69.5
+021_release_1_1_hron_mmu8,route,35.3,0.0,8.5,0,0,96174,28776,69.5
+021_release_1_1_hron_mmu8,eco,38.1,0.0,15.3,0,0,98370,28949,70.0
+021_release_1_1_hron_mmu8_signoff,eco,40.8,0.0,14.7,0,0,98337,28949,70.5
