@@ -83,4 +83,23 @@ placement.
 Release run
 -----------
 
-@RELEASE@
+From the project's own checkout at commit 98adc48, on the database of the clean rebuild::
+
+  signoff run signoff/hron_mmu8.toml -j 6 --release -D layout=/var/cache/hron_mmu/final11/build/hron_mmu8 \
+    --out build/signoff/release021
+
+It compared the lock and the 20 recorded figures and passed every check, with nothing
+open::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        54 of 54 items passed, 1485 s
+  PASS  ir           2 of 2 items passed, 1572 s
+  PASS  mutants      2 of 2 items passed, 2762 s
+  PASS  clocks       24 of 24 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS hron_mmu8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The views of this database (``make views views-check LEVEL=hron_mmu8`` in the same clone)
+were read back with no fault at any corner, with 924 pins in the LEF, the DEF and the GDS,
+and no arc of the timing models through any of the 33 macros. The release run took 71
+minutes beside CI (record 022).
