@@ -84,3 +84,6 @@ max = 7
 figure = "bench_bist_cycles"
 max = 20000
 
+[[goal]]
+figure = "die_area_um2"
+max = 42289
