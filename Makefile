@@ -64,6 +64,29 @@ signoff-level: gds
 	$(MAKE) -k xcheck scan-shift check-floorplan equivalence LEVEL=$(LEVEL) || status=1; \
 	exit $$status
 
+# FUNCTIONAL ECO 1 OF HRON_MMU8
+# The frozen sources stay as they are; the patches in eco/ apply, in the order of their names, to
+# a copy under build/, which designs/hron_mmu8_eco1.json names. make LEVEL=hron_mmu8_eco1 synth
+# synthesizes the copy with the eight-thread settings.
+ECO_LEVEL := hron_mmu8_eco1
+ECO_SRC := $(BUILD)/$(ECO_LEVEL)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FROZEN := $(shell find rtl tb model sim constraints -type f | sort)
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_FROZEN)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model sim constraints $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch -s < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep . && exit 1 || true
+	touch $@
+
+$(ECO_SRC)/%: $(ECO_SRC)/applied ;
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash tests/ci.sh

@@ -61,8 +61,8 @@ bit 2          problem       Problem (user) state. Selects the SLB entry's Kp ke
 bit 3          no_rc         Translate and check but never update R or C (touch and
                              prefetch).
 bit 4          real          Real mode. No translation: RA is ``req_ea[55:0]``, WIMG is
-                             ``0010``, no fault, no R/C update. The other bits are
-                             ignored.
+                             ``0010`` (``0110`` under CONTROL.inhibit), no fault, no
+                             R/C update. The other bits are ignored.
 =============  ============  ==========================================================
 
 Response (west)
@@ -76,7 +76,7 @@ Signal            Dir  Width  Meaning
 ``rsp_tag``       out  8      The request's ``req_tag``.
 ``rsp_ra``        out  56     Real address. Zero when the fault code is not zero.
 ``rsp_attr``      out  8      ``[7:4]`` WIMG of the page (zero on a fault),
-                              ``[3:0]`` fault code.
+                              ``[3:0]`` fault code. I is ``[6]``.
 ================  ===  =====  ====================================================
 
 Every output of the unit is driven from a register.
@@ -247,6 +247,10 @@ Offset  Name                   Type  Reset         Fields
 0x014   PARTITION              RW    0             ``[7:0]`` partition ID.
 0x018   CONFIG_STATUS          RO    0             ``[0]`` pending: a copy to the ``clk``
                                                    side is not complete.
+0x01C   CONTROL                RW    0             ``[0]`` inhibit: responses without a
+                                                   fault return I set, see below;
+                                                   ``[31:1]`` read as zero. ``hron_mmu8``
+                                                   from release 1.2 only.
 0x020   BIST_CONTROL           RW    0             ``[0]`` start, write 1 (reads zero);
                                                    ``[1]`` check: invert the expected data
                                                    of the last read element, so that every
@@ -258,20 +262,32 @@ Offset  Name                   Type  Reset         Fields
                                                    32x46 macro.
 ======  =====================  ====  ============  ==========================================
 
-A write to TABLE_BASE_LO, TABLE_BASE_HI, TABLE_SIZE or PARTITION starts a
-copy of all four values to the ``clk`` side and sets CONFIG_STATUS.pending.
-A write during a copy starts another copy once the first ends. The ``clk``
-side takes the values of one copy together, and a request accepted after
-CONFIG_STATUS.pending has been read back as zero uses them. Requests in flight
-during a copy may use the old or the new values.
+A write to TABLE_BASE_LO, TABLE_BASE_HI, TABLE_SIZE, PARTITION or CONTROL
+starts a copy of all five values to the ``clk`` side and sets
+CONFIG_STATUS.pending. A write during a copy starts another copy once the
+first ends. The ``clk`` side takes the values of one copy together, and a
+request accepted after CONFIG_STATUS.pending has been read back as zero uses
+them. Requests in flight during a copy may use the old or the new values.
+
+CONTROL exists at the level ``hron_mmu8`` from release 1.2 on. At ``hron_mmu``,
+and at ``hron_mmu8`` of release 1.1, offset 0x01C is unmapped: it reads zero
+and a write to it is ignored and starts no copy.
+
+While the ``clk`` side's copy of CONTROL.inhibit is 1, every response with
+fault code 0 returns WIMG with I set: translated hits, responses after a
+reload, and real-mode responses, which return ``0110`` in place of ``0010``. A
+response with a fault keeps WIMG zero. Inhibit changes no TLB entry, reload,
+R/C store or snoop, so once a copy with inhibit 0 has been taken, responses
+return the PTE's own WIMG again.
 
 The table base is aligned to the table size: base bits below bit 18 + n are
 taken as zero.
 
 A copy that changes the table base or size invalidates the whole TLB, marks
 every reload in flight stale and clears the snoop filter, as TLB invalidate
-all does. A copy that changes only the partition ID invalidates nothing,
-because TLB entries carry the partition ID and only match the current one.
+all does. A copy that changes only the partition ID or CONTROL invalidates
+nothing, because TLB entries carry the partition ID and only match the current
+one, and inhibit acts on the response alone.
 
 Translation
 -----------
@@ -521,7 +537,15 @@ a copy. A copy that it cuts is either completed with the values written before
 it, or discarded whole; the ``clk`` side never takes the reset values from
 it, and keeps its current copy until the next write. A BIST start in flight is
 likewise completed or discarded. Traffic on the ``clk`` side continues
-undisturbed.
+undisturbed. CONTROL therefore reads 0 after ``hresetn`` alone while
+responses still carry I set if the ``clk`` side's copy of inhibit is 1. The
+next write to any of the five registers copies the reset values of the others
+with it.
+
+``rst_n`` alone clears the ``clk`` side's copy of every configuration value,
+inhibit included, and leaves the registers as they are. The copy that the
+``clk`` side asks for after ``rst_n`` brings CONTROL back before ``req_ready``
+rises, so the first request accepted after ``rst_n`` already sees it.
 
 The slave's registers leave reset two or three ``hclk`` edges after
 ``hresetn`` rises, because of the reset synchronizer. An access whose address

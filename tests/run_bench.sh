@@ -21,12 +21,15 @@ import json, os, sys, glob
 files, runs, cell_model, design_file = sys.argv[1:5]
 design = json.load(open(design_file))
 rtl = list(design["files"])
-rtl = [f for f in rtl if f.endswith("_pkg.sv")] + sorted(f for f in set(rtl + glob.glob("rtl/*.sv")) if not f.endswith("_pkg.sv"))
+rtl_dir = os.path.dirname(rtl[0])
+rtl = [f for f in rtl if f.endswith("_pkg.sv")] + sorted(f for f in set(rtl + glob.glob(rtl_dir + "/*.sv")) if not f.endswith("_pkg.sv"))
 bench = design["bench"]["files"]
-macros = [f for f in ("sim/fakeram_256x64.sv", "sim/fakeram_32x46.sv") if os.path.exists(f) and f not in rtl + bench]
+sim_dir = os.path.join(os.path.dirname(rtl_dir), "sim")
+macros = [f for f in (sim_dir + "/fakeram_256x64.sv", sim_dir + "/fakeram_32x46.sv") if os.path.exists(f) and f not in rtl + bench]
+incdirs = ["+incdir+" + d for d in design["bench"].get("inc") or []]
 defines = ["+define+%s=%s" % item for item in (design.get("defines") or {}).items()]
 with open(files, "w") as out:
-    for name in defines + rtl + macros + bench + [cell_model]:
+    for name in defines + incdirs + rtl + macros + bench + [cell_model]:
         out.write(name + "\n")
 with open(runs, "w") as out:
     for entry in design["bench"]["plusargs"]:
