@@ -6,7 +6,7 @@ FLOW_STAMPS ?= $(FLOW_OUT)/stamps
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
 # Pinned per level, so that runs repeat; both levels fit side by side on 15 cores.
-TOOL_THREADS := $(if $(filter hron_mmu8,$(LEVEL)),7,8)
+TOOL_THREADS := $(if $(filter hron_mmu8%,$(LEVEL)),7,8)
 
 # SYNTHESIS
 $(FLOW_OUT)/synth.v: $(FLOW_STAMPS)/synth
