@@ -87,6 +87,30 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_FROZEN)
 
 $(ECO_SRC)/%: $(ECO_SRC)/applied ;
 
+# The ECO stage on the routed release database: the registers whose next state changed are
+# found by comparing the two synthesized netlists, and their cones are copied into a copy of
+# the database, placed, clocked, stitched, routed and repaired.
+ECO_OUT := $(BUILD)/$(ECO_LEVEL)
+ECO_START := $(BUILD)/hron_mmu8
+.PHONY: eco1 eco1-stage
+eco1:
+	$(MAKE) gds LEVEL=hron_mmu8
+	$(MAKE) eco-source
+	$(MAKE) synth LEVEL=$(ECO_LEVEL)
+	$(MAKE) eco1-stage LEVEL=$(ECO_LEVEL)
+
+eco1-stage: $(ECO_OUT)/final.gds
+
+$(ECO_OUT)/cones.json: $(ECO_START)/synth.v $(ECO_OUT)/synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(ECO_START)/synth.v $(ECO_OUT)/synth.v --platform $(PLATFORM_DIR) --out $@ --tcl $(ECO_OUT)/cones.tcl
+
+$(ECO_OUT)/final.odb: $(ECO_OUT)/cones.json $(ECO_START)/final.odb flow/functional_eco.tcl flow/setup.tcl flow/scan.tcl tools/hooks/layout.tcl
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	FLOW_LEVEL=$(ECO_LEVEL) FLOW_BUILD=$(ECO_OUT) FLOW_THREADS=7 PLATFORM_DIR=$(PLATFORM_DIR) FLOW_MODES="$(FLOW_MODES)" \
+	FLOW_ECO_START=$(ECO_START)/final.odb FLOW_ECO_CONES=$(ECO_OUT)/cones.tcl FLOW_ECO_PREFIX=eco1 \
+	$(LAYOUT) -exit flow/functional_eco.tcl > $(ECO_OUT)/logs/functional_eco.log 2>&1 || (tail -30 $(ECO_OUT)/logs/functional_eco.log; exit 1)
+	@grep -h "^functional_eco\|^eco1" $(ECO_OUT)/logs/functional_eco.log | grep -v "removed \|behind\|moved from" || true
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash tests/ci.sh
