@@ -2,7 +2,7 @@
 =========================
 
 CI had only ever run step by step. We ran ``.ci/run`` as CI does, from a fresh clone of
-commit 402df61 in ``/var/cache/hron_mmu/ci_clone`` with ``build/`` empty, an empty
+commit 402df61 outside the project's checkout, with ``build/`` empty, an empty
 ``HOME`` and only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the environment. Two layout
 runs and the sign-off checks of run 011 shared the machine with it.
 

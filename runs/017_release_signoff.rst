@@ -1,7 +1,7 @@
 017 Clean rebuild and whole sign-off for release 1.0
 ====================================================
 
-``make signoff`` ran on a fresh clone of commit 38f7b7a in ``/var/cache/hron_mmu/final``,
+``make signoff`` ran in a fresh clone of commit 38f7b7a outside the project's checkout,
 with ``build/`` empty: synthesis, the layout to GDS, the whole sign-off with ``--record`` and
 then the own scripts. It took 65 minutes on eight threads. The RTL is that of run 014 plus
 the TLB victim-choice fix, and the flow is that of run 014.
@@ -71,8 +71,9 @@ views-check collar-paths picture tool-logs``, all passing.
 Release run
 -----------
 
-``signoff run signoff/hron_mmu.toml -j 8 --release -D layout=/var/cache/hron_mmu/final/build/hron_mmu``
-ran from the project at commit 9c615f9, with the corrected bench and the figures of the
+``signoff run signoff/hron_mmu.toml -j 8 --release -D layout=$CLONE/build/hron_mmu``
+ran from the project at commit 9c615f9 on the database in the fresh clone's ``build/``
+(``CLONE`` names that clone), with the corrected bench and the figures of the
 clean rebuild in ``runs/signoff.csv`` (``build/signoff/release017``, 54 minutes)::
 
   PASS  gatesim      22 of 22 items passed

@@ -83,9 +83,10 @@ placement.
 Release run
 -----------
 
-From the project's own checkout at commit 98adc48, on the database of the clean rebuild::
+From the project's own checkout at commit 98adc48, on the database in the clean clone's
+``build/hron_mmu8`` (``CLONE`` below names that clone)::
 
-  signoff run signoff/hron_mmu8.toml -j 6 --release -D layout=/var/cache/hron_mmu/final11/build/hron_mmu8 \
+  signoff run signoff/hron_mmu8.toml -j 6 --release -D layout=$CLONE/build/hron_mmu8 \
     --out build/signoff/release021
 
 It compared the lock and the 20 recorded figures and passed every check, with nothing

@@ -5,7 +5,7 @@ CI now runs each level's function checks and four-state check, then both flows a
 size side by side, each on its pinned thread count (7 for ``hron_mmu8``, 8 for
 ``hron_mmu``) and each with its layout checks, equivalence, early sign-off, floorplan check
 and scan shift simulation. We ran ``.ci/run`` as CI does, from a fresh clone of commit
-98adc48 in ``/var/cache/hron_mmu/ci11`` with ``build/`` empty, an empty ``HOME`` and only
+98adc48 outside the project's checkout, with ``build/`` empty, an empty ``HOME`` and only
 ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in the environment. The release run of
 ``hron_mmu8`` (record 021) shared the machine with it on 6 jobs.
 
