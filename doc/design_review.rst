@@ -341,3 +341,87 @@ were shown on the first placements and were fixed before run 019.
      - None. Sign-off's grid check finds no supply shape without a path to
        the pins, and its IR check no drop above 1.55% (run 019).
      - run 019 sign-off, grid and ir
+
+ECO 1 review
+------------
+
+The CONTROL register of ECO 1 on ``hron_mmu8`` was reviewed against the requirements and the
+changed specification before the ECO layout, by a reviewer who wrote none of the change. The
+reviewer ran 14 reset and copy cases on the patched RTL (two-state and four-state), all as
+the specification states, and timed trial placements of the new cells on the release
+database at SS and FF with estimated wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - The bench lists a ``control`` run that it does not have, and the model has no
+       inhibit bit. With ``inhibit_now`` stuck at 0 all eleven other runs pass.
+     - high
+     - A model patch and a bench patch with the ``control`` test are being written from the
+       specification. Open.
+     - bench ``+test=control``, mutants (open)
+   * - E2
+     - Two new ``hclk`` flops must sit ahead of the only lockup latch (chain 13), which
+       would then hold 1,381 flops against 1,379 elsewhere.
+     - high
+     - The ECO stage inserts each new flop behind the nearest chain flop of its clock and
+       then moves chain-end flops to neighbouring chains until no two chains differ by more
+       than one (first ECO run: 1,379 or 1,380 on every chain).
+     - ECO stage log, scan shift and floorplan check (not yet run on the ECO)
+   * - E3
+     - A new ``hclk`` flop placed beside its load in the west would be about 240 um from
+       the nearest ``hclk`` leaf.
+     - medium
+     - A new flop is placed at the mean of its fan-in, so it stays in its clock's region
+       (first ECO run: ``hclk`` leaves 48.7 and 52.2 um away, ``clk`` leaf 3.2 um).
+     - ECO stage log; sign-off clocks and slack (not yet run)
+   * - E4
+     - The copy of inhibit to ``rsp_attr[6]`` crosses 239 um of the die. Unbuffered it
+       misses the slew limit (846 ps against 320) and setup by 2.1 ps, and the crossing needs
+       shift-mode hold repair.
+     - medium
+     - The ECO stage repairs slew, setup and hold on extracted wires. First run: setup
+       +34.3 ps, hold +15.3 ps in all modes by the flow's own timing, but the hold repair
+       added 1,083 buffers for one endpoint. Open: the repair must be held to the changed
+       nets.
+     - ECO stage report, sign-off slack (open)
+   * - E5
+     - Cones copied up to start points duplicate shared decode and the reset buffers, and
+       the sweep of old cones removes little.
+     - medium
+     - None yet. The first run added 118 gates and removed one. Stopping cones at nets that
+       the database already has is the next step.
+     - frozen figures cells_added and cells_removed (not yet run)
+   * - E6
+     - The ECO configuration had no ``[frozen]`` table.
+     - medium
+     - Added against the release 1.1 DEF (ports, pins, pin order, outline, placement, clock
+       tree, M8 to M9).
+     - sign-off frozen (not yet run)
+   * - E7
+     - A copy that changes the table base and CONTROL together can reach a request between
+       its TLB hit (cycle 5) and its response register (edge 7), which then returns the old
+       table's RA with the new I.
+     - medium
+     - Open. The specification must say that inhibit is taken when the response register
+       loads.
+     - a directed case across a base-and-CONTROL copy (open)
+   * - E8
+     - ID reads 0x484D0100 at every level and release, so software can find CONTROL only by
+       writing it.
+     - medium
+     - Open. A new ID version for release 1.2 is proposed.
+     - ID read in the bench (open)
+   * - E9
+     - A CONTROL write during ``rst_n`` clears pending before the ``clk`` side has the value,
+       which arrives with the start-up copy.
+     - low
+     - Open. The specification must say that pending covers the handshake.
+     - a directed case (open)

@@ -160,3 +160,13 @@ reason = "reserved bits of the management operand"
 what = "unread_input"
 names = ["snp_addr[0]", "snp_addr[1]", "snp_addr[2]", "snp_addr[3]", "snp_addr[4]", "snp_addr[5]", "snp_addr[6]"]
 reason = "a snoop names a 128-byte line, so the byte offset is ignored"
+
+# FROZEN AGAINST RELEASE 1.1
+# The ECO copies the changed cones into the routed release database. Fill that gave way to a
+# new cell is the only start cell that may go; the new flops join the clock tree.
+[frozen]
+start = "$release/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+except = ["FILLER*", "u_ahb_regs.inhibit*", "u_cfg_cdc.held_inhibit*", "u_cfg_cdc.inhibit*"]
+reason = "fill under the new cells is removed and refilled; the three new flops of CONTROL hang on leaves of the existing tree"
