@@ -366,6 +366,79 @@ The denser M7 costs tracks on the least used signal layer (45 mm of wire in
 run 010). With the grid of run 011 the drop is 1.36% on VDD and 1.58% on VSS,
 both at the thread band's 32x46 macros.
 
+Scan capture
+------------
+
+The tester captures with ``scan_en`` low and ``test_mode`` high, and pulses ``clk`` and
+``hclk`` together at the shift period of 10 ns. Capture has no mode of its own, because
+``shift`` already times its paths. Each ``SDFH`` cell has one setup and one hold arc from
+``CLK`` to ``D`` without a condition, and two more of each under the conditions ``!SE*SI``
+and ``!SE*!SI``. Under case analysis the timer disables an arc whose condition is false, so
+with ``scan_en`` at 1 only the unconditional arcs remain. In every ``SDFH`` cell of the SS and
+FF libraries these are at least as large as the conditional ones at every table point, so
+each ``D`` check in ``shift`` bounds the same check in capture.
+
+``shift`` therefore checks setup and hold on the ``D`` pin of every flop whose ``D`` is not
+tied (22,030 of 22,068 flops at eight threads), with both clocks propagated, at 10 ns and in
+phase. ``test_mode`` is 1 in capture as in shift, and ``scan_en`` drives only the ``SE``
+pins and the clock gates' test enable, which ``test_mode`` holds high in both, so its case
+analysis removes no data path of capture. The checks cover the crossings in both directions
+and the collar select ``u_mbist.bist_sel``. The ``hclk`` tree reaches its flops well before
+the ``clk`` tree (92 ps against 285 to 313 ps at SS), so the ``hclk`` to ``clk`` paths carry
+hold buffers that only this check asks for, for example seven ``BUFx4`` and three ``BUFx2``
+between ``u_cfg_cdc.held_table_base[20]`` and ``u_cfg_cdc.table_base[20]``.
+
+=========================================  =================================  ==========  ==========
+Capturing flop                             Launching flop                     Clocks      Hold, FF
+=========================================  =================================  ==========  ==========
+``u_pipe.installed_set[2]``                ``u_pipe.install_set[2]``          clk, clk    +15.1 ps
+``u_cfg_cdc.u_sync_config_request.first``  ``u_cfg_cdc.config_request_h``     hclk, clk   +26.3 ps
+``u_cfg_cdc.table_changed``                ``u_cfg_cdc.held_table_base[25]``  hclk, clk   +40.4 ps
+``u_cfg_cdc.table_base[20]``               ``u_cfg_cdc.held_table_base[20]``  hclk, clk   +66.4 ps
+``u_cfg_cdc.u_sync_bist_done.first``       ``status_done``                    clk, hclk   +149.8 ps
+=========================================  =================================  ==========  ==========
+
+The figures are from the shift mode of release run 021 at FF. No mode checks the following:
+
+- The ``scan_en`` edges. ``scan_en`` is constant in every mode, so no ``SE`` pin is timed.
+  Its buffer tree reaches the ``SE`` pins 0.20 to 2.50 ns after the port at SS, and the
+  tester must change it far enough from both clock edges.
+- Capture at the functional period. ``func`` times the same ``D`` paths at 833 and 1250 ps,
+  but with ``test_mode`` low, the collar select held clear and the crossings bounded by
+  ``set_max_delay`` with no hold check.
+- Capture with the clocks apart. At FF the slacks above allow ``hclk`` to lead ``clk`` at the
+  pins by 26 ps, and ``clk`` to lead ``hclk`` by 150 ps.
+
+ECO
+---
+
+A late change of a frozen level is made on its routed database, so that nothing else moves.
+The frozen RTL, bench and scripts stay as they are, and make still rebuilds the release.
+
+- Source. The patches in ``eco/`` apply, in the order of their names, to a copy of the frozen
+  sources under ``build/``, which the ECO's design file names. The copy is synthesized with
+  the level's settings.
+- Finding the change. ``scripts/eco_cones.py`` reads the release and the patched synthesized
+  netlists and gives every net a value over 65,536 random patterns of the start points
+  (register outputs, input ports and macro outputs), which it names as both netlists do.
+  A register whose ``D`` differs, and a register that only the patched netlist has, has
+  changed. Registers whose cones are equal in structure are not simulated. Equivalence of
+  the ECO'd netlist with the patched RTL proves the result.
+- Copy. ``flow/functional_eco.tcl`` takes the fill out, copies each changed register's
+  combinational cone up to its start points into the database, connects it to the
+  register's ``D``, and removes the gates of the old cone that drive nothing.
+- Place. A new gate starts at the mean of the cells that it connects to, a new flop at the
+  mean of its fan-in, and both are legalized with every start cell held.
+- Clock and scan. A new flop hangs on the nearest leaf of its own clock's tree that no clock
+  gate drives, and goes into the chain behind the nearest flop of its clock, ahead of the
+  lockup latch for ``hclk``. Chain-end flops then move to neighbouring chains until no two
+  chains differ by more than one flop.
+- Route and repair. Every net whose pins changed loses its wires and is routed again
+  (incremental global route, then detailed route). Setup, hold and slew are repaired on
+  extracted wires in every mode, and the release's fill goes back where its sites are free.
+
+The next ECO adds its patch to ``eco/`` and runs the same stage with a new prefix.
+
 Eight-thread level
 ------------------
 
