@@ -64,3 +64,4 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 021_release_1_1_hron_mmu8_signoff,eco,40.8,0.0,14.7,0,0,98337,28949,70.5
 022_ci_two_levels_hron_mmu8,eco,38.1,0.0,15.3,0,0,98370,28949,70.0
 022_ci_two_levels_hron_mmu,eco,55.2,0.0,12.3,0,0,73951,24375,68.4
+023_eco1_first_stage,eco1,34.3,0.0,15.3,0,0,99574,29044,70.2
