@@ -15,8 +15,12 @@ set touched [dict create]
 set added {}
 set removed {}
 
+set fresh [dict create]
 proc touch {net} {
-  if {$net ne "NULL"} { dict set ::touched [$net getName] $net }
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] $net
+    dict set ::fresh [$net getName] $net
+  }
 }
 
 proc connect {inst pin net} {
@@ -450,10 +454,186 @@ puts "functional_eco: $rerouted nets rerouted"
 extract_wires
 report_stage eco1_routed
 
-# REPAIR
-# The release met every mode, so only paths through the changed nets can fail; the repair
-# works on failing endpoints alone, and the release's hold buffers stay as they are.
-repair_on_extracted_wires -rounds 2 -setup_margin 3 -hold_margin 10
+# REPAIR OF THE CHANGED PATHS
+# The release met every mode and corner, so only paths through the changed nets can fail. A
+# general repair would rework the whole block, so each round takes the endpoints under margin
+# in every scene, gives a hold miss a buffer in front of its endpoint, sizes up the ECO's own
+# cells on a setup miss or a broken limit, and routes what it changed. A miss on a path that no
+# changed net carries stops the stage.
+set hold_margin [expr {[info exists ::env(FLOW_ECO_HOLD_MARGIN)] ? $::env(FLOW_ECO_HOLD_MARGIN) : 5.0}]
+set setup_margin [expr {[info exists ::env(FLOW_ECO_SETUP_MARGIN)] ? $::env(FLOW_ECO_SETUP_MARGIN) : 5.0}]
+set hold_cell BUFx2_ASAP7_75t_R
+
+proc changed_inst {inst} {
+  return [expr {[lsearch -exact $::added $inst] >= 0}]
+}
+
+# The database net and instance of each pin on a path.
+proc path_objects {path} {
+  set objects {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set name [get_full_name $pin]
+    set inst ""
+    if {[string first / $name] >= 0} { set inst [sta::sta_to_db_inst [$pin instance]] }
+    lappend objects [list $name $net $inst]
+  }
+  return $objects
+}
+
+proc on_changed_path {path} {
+  foreach object [path_objects $path] {
+    lassign $object pin net inst
+    if {$net ne "NULL" && [dict exists $::touched [$net getName]]} { return 1 }
+    if {$inst ne "" && [changed_inst $inst]} { return 1 }
+  }
+  return 0
+}
+
+proc misses {} {
+  set found {}
+  foreach mode $::flow_modes {
+    foreach {kind scene margin} [list max ${mode}_slow $::setup_margin min ${mode}_fast $::hold_margin] {
+      foreach path [find_timing_paths -path_delay $kind -scenes $scene -slack_max $margin \
+          -group_path_count 200 -endpoint_path_count 1] {
+        lappend found [list $kind $scene $path]
+      }
+    }
+  }
+  return $found
+}
+
+proc next_size {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*x)(\d+)(_ASAP7_75t_\w+)$} $name -> head drive tail]} { return "" }
+  foreach larger {2 3 4 5 6 8 10 12 16} {
+    if {$larger <= $drive} continue
+    set master [$::db findMaster $head$larger$tail]
+    if {$master ne "NULL"} { return $master }
+  }
+  return ""
+}
+
+# Nets of the ECO that break a slew or load limit in some scene.
+proc broken_limits {} {
+  set report $::build/reports/eco1_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set found {}
+  set in [open $report]
+  foreach line [split [read $in] "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s} $line -> pin]} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+    if {$net eq "NULL"} continue
+    if {![dict exists $::touched [$net getName]]} {
+      error "functional_eco: limit broken at $pin on a net that the ECO did not change"
+    }
+    if {[lsearch -exact $found $net] < 0} { lappend found $net }
+  }
+  close $in
+  return $found
+}
+
+set inserted 0
+set resized 0
+for {set round 1} {$round <= 4} {incr round} {
+  set work [misses]
+  set limits [broken_limits]
+  puts "functional_eco: repair round $round, [llength $work] endpoints under margin, [llength $limits] limits broken"
+  if {![llength $work] && ![llength $limits]} break
+  if {$round == 4} { puts "functional_eco: repair left [llength $work] endpoints and [llength $limits] limits"; break }
+
+  global_route -start_incremental
+  set fresh [dict create]
+  set buffered [dict create]
+  set sized [dict create]
+  foreach item $work {
+    lassign $item kind scene path
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    puts [format "functional_eco: %s miss %.1f ps at %s in %s" [expr {$kind eq "min" ? "hold" : "setup"}] $slack $endpoint $scene]
+    if {![on_changed_path $path]} { error "functional_eco: $endpoint misses in $scene on a path that the ECO did not change" }
+    if {$kind eq "min"} {
+      if {[dict exists $buffered $endpoint]} continue
+      dict set buffered $endpoint 1
+      set pin [get_pins $endpoint]
+      set location [sta::sta_to_db_pin $pin]
+      lassign [[$location getInst] getLocation] x y
+      set old [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      set buffer [insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name ${prefix}_hold -net_name ${prefix}_hold_net]
+      set buffer [expr {[string match _*_p_dbInst $buffer] ? $buffer : [sta::sta_to_db_inst $buffer]}]
+      lappend added $buffer
+      touch $old
+      touch [[$buffer findITerm Y] getNet]
+      incr inserted
+    } else {
+      foreach object [path_objects $path] {
+        lassign $object pin net inst
+        if {$inst eq "" || ![changed_inst $inst] || [is_register $inst] || [dict exists $sized [$inst getName]]} continue
+        set master [next_size $inst]
+        if {$master eq ""} continue
+        dict set sized [$inst getName] 1
+        replace_cell [get_cells [$inst getName]] [$master getName]
+        foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+        incr resized
+      }
+    }
+  }
+  # A limit is mended by a larger driver of the ECO's own, else by a buffer amid the loads.
+  foreach net $limits {
+    set driver ""
+    set x 0; set y 0; set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      lassign [[$iterm getInst] getLocation] lx ly
+      incr x $lx; incr y $ly
+      lappend loads [sta::db_to_sta_pin $iterm]
+    }
+    if {$driver ne "" && [changed_inst $driver] && ![dict exists $sized [$driver getName]]} {
+      set master [next_size $driver]
+      if {$master ne ""} {
+        dict set sized [$driver getName] 1
+        replace_cell [get_cells [$driver getName]] [$master getName]
+        foreach iterm [$driver getITerms] { touch [$iterm getNet] }
+        puts "functional_eco: [$driver getName] sized to [$master getName] for the limits of [$net getName]"
+        incr resized
+        continue
+      }
+    }
+    set count [llength $loads]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::db_to_sta_net $net] -load_pins $loads \
+      -location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]] \
+      -buffer_name ${prefix}_limit -net_name ${prefix}_limit_net]
+    set buffer [expr {[string match _*_p_dbInst $buffer] ? $buffer : [sta::sta_to_db_inst $buffer]}]
+    lappend added $buffer
+    touch $net
+    touch [[$buffer findITerm Y] getNet]
+    puts "functional_eco: [$buffer getName] drives the $count loads of [$net getName]"
+    incr inserted
+  }
+
+  # Only the new and resized cells may move.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[changed_inst $inst] || [dict exists $sized [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  dict for {name net} $fresh {
+    if {[catch {$net getWire} wire]} continue
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/eco1_repair_drc.rpt
+  extract_wires
+}
+puts "functional_eco: repair inserted $inserted buffers and resized $resized cells"
+report_stage eco1_repaired
 
 check_routing_rules $build/reports/eco1_drc.rpt
 count_wiring_faults
