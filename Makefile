@@ -111,6 +111,27 @@ $(ECO_OUT)/final.odb: $(ECO_OUT)/cones.json $(ECO_START)/final.odb flow/function
 	$(LAYOUT) -exit flow/functional_eco.tcl > $(ECO_OUT)/logs/functional_eco.log 2>&1 || (tail -30 $(ECO_OUT)/logs/functional_eco.log; exit 1)
 	@grep -h "^functional_eco\|^eco1" $(ECO_OUT)/logs/functional_eco.log | grep -v "removed \|behind\|moved from" || true
 
+# The checks that sign-off does not make, on the ECO'd layout: the four-state reset check of the
+# patched RTL, the scan flush of every chain, the floorplan targets against the release's plan,
+# and equivalence of the final netlist with the patched RTL.
+.PHONY: eco1-checks eco1-xcheck eco1-scan-shift eco1-floorplan eco1-equivalence
+eco1-checks:
+	$(MAKE) -k eco1-xcheck eco1-scan-shift eco1-floorplan eco1-equivalence LEVEL=$(ECO_LEVEL)
+
+eco1-xcheck: $(ECO_SRC)/applied
+	DESIGN_JSON=designs/$(ECO_LEVEL).json bash tests/xcheck.sh --self-test
+
+eco1-scan-shift: $(ECO_OUT)/final.odb
+	FLOW_OUT=$(ECO_OUT) bash tests/scan_shift.sh $(ECO_OUT)/final.v
+
+eco1-floorplan: $(ECO_OUT)/final.odb
+	python3 scripts/check_floorplan.py --floorplan $(ECO_START)/floorplan.def --def $(ECO_OUT)/final.def \
+	  --lefs "$(PLATFORM_LEFS)" --flow flow --level hron_mmu8 --pin-plan $(ECO_START)/reports/pin_plan.csv \
+	  --global-place $(ECO_START)/place_global.def
+
+eco1-equivalence: $(ECO_OUT)/final.odb
+	$(MAKE) equivalence LEVEL=$(ECO_LEVEL)
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash tests/ci.sh

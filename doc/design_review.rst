@@ -387,11 +387,11 @@ database at SS and FF with estimated wires.
        misses the slew limit (846 ps against 320) and setup by 2.1 ps, and the crossing needs
        shift-mode hold repair.
      - medium
-     - The ECO stage repairs slew, setup and hold on extracted wires. First run: setup
-       +34.3 ps, hold +15.3 ps in all modes by the flow's own timing, but the hold repair
-       added 1,083 buffers for one endpoint. Open: the repair must be held to the changed
-       nets.
-     - ECO stage report, sign-off slack (open)
+     - The ECO stage repairs only endpoints whose failing path passes a changed net, and
+       stops on any other miss. Record 024: the new ``clk`` flop is sized to SDFHx2 for
+       the slew of its long output net, and one BUFx2 mends the shift-mode hold miss of
+       -1.1 ps at its D pin (the first run's general repair had added 1,083 buffers).
+     - ECO stage log; sign-off slack and electrical (record 024)
    * - E5
      - Cones copied up to start points duplicate shared decode and the reset buffers, and
        the sweep of old cones removes little.
@@ -410,18 +410,23 @@ database at SS and FF with estimated wires.
        its TLB hit (cycle 5) and its response register (edge 7), which then returns the old
        table's RA with the new I.
      - medium
-     - Open. The specification must say that inhibit is taken when the response register
-       loads.
-     - a directed case across a base-and-CONTROL copy (open)
+     - The interface specification (Configuration registers) now says that inhibit is
+       applied when the response register loads, so a request in flight may return the old
+       table's translation with the new I bit. The RTL is unchanged.
+     - bench ``+test=control``, copy during traffic, which accepts either value in flight
    * - E8
      - ID reads 0x484D0100 at every level and release, so software can find CONTROL only by
        writing it.
      - medium
-     - Open. A new ID version for release 1.2 is proposed.
-     - ID read in the bench (open)
+     - Not adopted. The ECO changes no register but CONTROL, and the interface
+       specification names the level and release that have CONTROL; the integration notes
+       tell software to take the level from the part it runs on.
+     - none; listed as a known limit
    * - E9
      - A CONTROL write during ``rst_n`` clears pending before the ``clk`` side has the value,
        which arrives with the start-up copy.
      - low
-     - Open. The specification must say that pending covers the handshake.
-     - a directed case (open)
+     - The interface specification (Resets) now says that a write while ``rst_n`` is low
+       may clear pending before the ``clk`` side has the value, which then arrives with the
+       start-up copy before ``req_ready`` rises. The RTL is unchanged.
+     - bench ``+test=control``, ``rst_n`` alone in mid-traffic

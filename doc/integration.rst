@@ -384,6 +384,29 @@ Memory BIST                              5,141 ``clk`` cycles for all 33 macros
 The parent's share of the drop is 3% less the block's, 1.20% on VDD and 1.45% on VSS, with
 bumps no sparser than the model feed. BIST_FAIL_SMALL holds sixteen flags.
 
+At eight threads, chain 13 holds the ``hclk`` flops and the only lockup latch
+(``scan_lockup_13``).
+
+Release 1.2 of the eight-thread level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 of ``hron_mmu8`` adds one register, CONTROL at offset 0x01C, whose bit 0 makes
+every response without a fault cache-inhibited (Hron-MMU interface, Configuration
+registers). Nothing else changes for the parent: the ports, pins, pin order, outline, power
+grid, modes and budgets are those of release 1.1, and the views keep their names. The
+change was made as a functional ECO on the routed release 1.1 database (Hron-MMU plan,
+ECO), so the placement of every release cell, the clock tree and the M8 and M9 supply
+wiring stand as they were, and the new cells sit in free sites.
+
+- ID reads 0x484D0100 in both releases. Software that needs CONTROL takes the level and
+  release from the part that it runs on; at ``hron_mmu`` and release 1.1 the offset is
+  unmapped, reads zero and ignores writes.
+- The three new flops join the scan chains, which stay 16 chains within one flop of each
+  other. The tester takes the flop order and inversions from the scan description of the
+  release 1.2 views; the description of release 1.1 no longer holds.
+- A parent that was timed with the views of release 1.1 must be timed again with those of
+  release 1.2, because the repair of the ECO resized one flop and added a buffer.
+
 What these notes rest on
 ------------------------
 

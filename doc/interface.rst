@@ -268,6 +268,9 @@ CONFIG_STATUS.pending. A write during a copy starts another copy once the
 first ends. The ``clk`` side takes the values of one copy together, and a
 request accepted after CONFIG_STATUS.pending has been read back as zero uses
 them. Requests in flight during a copy may use the old or the new values.
+Inhibit is applied when the response register loads, later than the table
+values, so a request in flight during a copy that changes both may return a
+translation made with the old table and the new I bit.
 
 CONTROL exists at the level ``hron_mmu8`` from release 1.2 on. At ``hron_mmu``,
 and at ``hron_mmu8`` of release 1.1, offset 0x01C is unmapped: it reads zero
@@ -545,7 +548,11 @@ with it.
 ``rst_n`` alone clears the ``clk`` side's copy of every configuration value,
 inhibit included, and leaves the registers as they are. The copy that the
 ``clk`` side asks for after ``rst_n`` brings CONTROL back before ``req_ready``
-rises, so the first request accepted after ``rst_n`` already sees it.
+rises, so the first request accepted after ``rst_n`` already sees it. A
+write while ``rst_n`` is low completes on ``hclk`` and may clear
+CONFIG_STATUS.pending before the ``clk`` side has taken the value. The value
+reaches the ``clk`` side with the start-up copy, still before ``req_ready``
+rises.
 
 The slave's registers leave reset two or three ``hclk`` edges after
 ``hresetn`` rises, because of the reset synchronizer. An access whose address

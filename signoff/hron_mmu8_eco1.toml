@@ -162,11 +162,25 @@ names = ["snp_addr[0]", "snp_addr[1]", "snp_addr[2]", "snp_addr[3]", "snp_addr[4
 reason = "a snoop names a 128-byte line, so the byte offset is ignored"
 
 # FROZEN AGAINST RELEASE 1.1
-# The ECO copies the changed cones into the routed release database. Fill that gave way to a
-# new cell is the only start cell that may go; the new flops join the clock tree.
+# The ECO copies the changed cones into the routed release database. One gate of the release
+# goes: _111902_ drove only the old next state of u_ahb_regs.config_write, and the stage's sweep
+# removes it once the register takes its new cone (reports/eco1_changes.txt lists it). The
+# three new flops of CONTROL hang on leaves of the existing tree.
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["FILLER*", "u_ahb_regs.inhibit*", "u_cfg_cdc.held_inhibit*", "u_cfg_cdc.inhibit*"]
-reason = "fill under the new cells is removed and refilled; the three new flops of CONTROL hang on leaves of the existing tree"
+except = ["_111902_", "u_ahb_regs.inhibit*", "u_cfg_cdc.held_inhibit*", "u_cfg_cdc.inhibit*"]
+reason = "_111902_ drove nothing after the ECO and was swept; the three new flops of CONTROL join the clock tree"
+
+# ECO TARGETS
+# The patched synthesis puts 118 gates and the three new flops into the copied cones, on 196
+# nets. The stage may add a tenth more cells for its repair, and reroute a quarter more nets for
+# clock leaves, scan links and repair (derived in record 024).
+[[goal]]
+figure = "cells_added"
+max = 133
+
+[[goal]]
+figure = "nets_rerouted"
+max = 245

@@ -25,8 +25,10 @@ check() {
 import glob, json, os, sys
 design = json.load(open(sys.argv[1])) if os.path.exists(sys.argv[1]) else {}
 rtl = list(design.get("files") or ["rtl/hron_mmu_pkg.sv"])
-rtl = [f for f in rtl if f.endswith("_pkg.sv")] + sorted(f for f in set(rtl + glob.glob("rtl/*.sv")) if not f.endswith("_pkg.sv"))
-print("\n".join(rtl + [f for f in ("sim/fakeram_256x64.sv", "sim/fakeram_32x46.sv") if os.path.exists(f)]))
+rtl_dir = os.path.dirname(rtl[0])
+sim_dir = os.path.join(os.path.dirname(rtl_dir), "sim")
+rtl = [f for f in rtl if f.endswith("_pkg.sv")] + sorted(f for f in set(rtl + glob.glob(rtl_dir + "/*.sv")) if not f.endswith("_pkg.sv"))
+print("\n".join(rtl + [f for f in (sim_dir + "/fakeram_256x64.sv", sim_dir + "/fakeram_32x46.sv") if os.path.exists(f)]))
 PY
   fi
   printf '%s\n' tb/xcheck_tb.sv "$cell_model" >> "$list"
