@@ -114,9 +114,9 @@ $(ECO_OUT)/final.odb: $(ECO_OUT)/cones.json $(ECO_START)/final.odb flow/function
 # The checks that sign-off does not make, on the ECO'd layout: the four-state reset check of the
 # patched RTL, the scan flush of every chain, the floorplan targets against the release's plan,
 # and equivalence of the final netlist with the patched RTL.
-.PHONY: eco1-checks eco1-xcheck eco1-scan-shift eco1-floorplan eco1-equivalence
+.PHONY: eco1-checks eco1-xcheck eco1-scan-shift eco1-floorplan eco1-pins eco1-equivalence
 eco1-checks:
-	$(MAKE) -k eco1-xcheck eco1-scan-shift eco1-floorplan eco1-equivalence LEVEL=$(ECO_LEVEL)
+	$(MAKE) -k eco1-xcheck eco1-scan-shift eco1-floorplan eco1-pins eco1-equivalence LEVEL=$(ECO_LEVEL)
 
 eco1-xcheck: $(ECO_SRC)/applied
 	DESIGN_JSON=designs/$(ECO_LEVEL).json bash tests/xcheck.sh --self-test
@@ -128,6 +128,18 @@ eco1-floorplan: $(ECO_OUT)/final.odb
 	python3 scripts/check_floorplan.py --floorplan $(ECO_START)/floorplan.def --def $(ECO_OUT)/final.def \
 	  --lefs "$(PLATFORM_LEFS)" --flow flow --level hron_mmu8 --pin-plan $(ECO_START)/reports/pin_plan.csv \
 	  --global-place $(ECO_START)/place_global.def
+
+# The pins of the ECO'd layout against release 1.1, shape for shape and in order; the check must
+# see a pin moved by one track.
+eco1-pins: $(ECO_OUT)/final.odb
+	python3 scripts/pin_table.py $(ECO_START)/final.def | tail -n +2 > $(ECO_OUT)/reports/pin_table_release.rst
+	python3 scripts/pin_table.py $(ECO_OUT)/final.def | tail -n +2 > $(ECO_OUT)/reports/pin_table.rst
+	diff $(ECO_OUT)/reports/pin_table_release.rst $(ECO_OUT)/reports/pin_table.rst
+	python3 scripts/pin_table.py $(ECO_OUT)/final.def --compare $(ECO_START)/final.def
+	python3 tests/cases/pins_moved.py $(ECO_OUT)/final.def $(ECO_OUT)/logs/pins_moved.def
+	! python3 scripts/pin_table.py $(ECO_OUT)/logs/pins_moved.def --compare $(ECO_START)/final.def > $(ECO_OUT)/logs/pins_moved.log
+	grep -q "pin req_ea\[5\] differs in its shapes" $(ECO_OUT)/logs/pins_moved.log
+	@echo "pin_table: the moved pin is seen, as it must be"
 
 eco1-equivalence: $(ECO_OUT)/final.odb
 	$(MAKE) equivalence LEVEL=$(ECO_LEVEL)

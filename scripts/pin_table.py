@@ -127,11 +127,43 @@ def rst_table(header, rows):
     return "\n".join(lines)
 
 
+# Every pin of both DEFs, with its direction, use and placed shapes
+def compare(units, die, pins, other):
+    other_units, other_die, other_pins, other_path = other
+    faults = []
+    if die != other_die:
+        faults.append(f"die {die} differs from {other_die}")
+    mine = {pin["name"]: pin for pin in pins}
+    theirs = {pin["name"]: pin for pin in other_pins}
+    for name in sorted(set(mine) | set(theirs)):
+        if name not in theirs or name not in mine:
+            faults.append(f"pin {name} is only in {'this' if name in mine else 'the other'} DEF")
+            continue
+        a, b = mine[name], theirs[name]
+        if (a["direction"], a["use"]) != (b["direction"], b["use"]):
+            faults.append(f"pin {name} is {a['direction']} {a['use']}, not {b['direction']} {b['use']}")
+        if sorted(shapes_of(a, units)) != sorted(shapes_of(b, other_units)):
+            faults.append(f"pin {name} differs in its shapes")
+    order = [pin["name"] for pin in pins]
+    if not faults and order != [pin["name"] for pin in other_pins]:
+        faults.append("the pins are listed in another order")
+    for fault in faults:
+        print(f"pin_table: {fault}")
+    if faults:
+        print(f"pin_table: FAIL, {len(faults)} differences against {other_path}")
+        return 1
+    print(f"pin_table: PASS, all {len(pins)} pins equal those of {other_path}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="routed DEF, FLOW_OUT/final.def")
+    parser.add_argument("--compare", metavar="DEF", help="a DEF whose pins must equal these, shape for shape")
     args = parser.parse_args()
     units, die, pins, path = read_pins(args.def_file)
+    if args.compare:
+        return compare(units, die, pins, read_pins(args.compare))
 
     # SIGNAL PINS BY INTERFACE
     groups = {name: [] for name, _ in INTERFACES}
@@ -210,4 +242,4 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
