@@ -40,10 +40,11 @@ early: $(FLOW_OUT)/placed.def
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL)-function
 
-# The whole sign-off of a clean rebuild of both levels, then the checks that the command does
-# not make. The two layouts are built side by side, each on its own pinned thread count, and
-# signed off one after the other. The own scripts run even when the command fails, and the
-# target fails if either did.
+# The whole sign-off of a clean rebuild of both levels and of the ECO on the eight-thread one,
+# then the checks that the command does not make. The two layouts are built side by side, each
+# on its own pinned thread count, the ECO is made on the rebuilt release database, and the three
+# are signed off one after the other. The own scripts run even when the command fails, and the
+# target fails if any did.
 .PHONY: signoff-level
 signoff:
 	status=0; \
@@ -51,9 +52,11 @@ signoff:
 	$(MAKE) gds LEVEL=hron_mmu8 > $(BUILD)/layout_hron_mmu8.log 2>&1 & layout=$$!; \
 	$(MAKE) gds LEVEL=hron_mmu || status=1; \
 	wait $$layout || { status=1; tail -20 $(BUILD)/layout_hron_mmu8.log; }; \
+	$(MAKE) eco1 > $(BUILD)/layout_$(ECO_LEVEL).log 2>&1 || { status=1; tail -20 $(BUILD)/layout_$(ECO_LEVEL).log; }; \
 	for level in $(LEVELS); do \
 	  $(MAKE) signoff-level LEVEL=$$level || status=1; \
 	done; \
+	$(MAKE) signoff-eco1 || status=1; \
 	exit $$status
 
 # The eight-thread level is signed off on six jobs, to stay within the machine's memory.
@@ -143,6 +146,23 @@ eco1-pins: $(ECO_OUT)/final.odb
 
 eco1-equivalence: $(ECO_OUT)/final.odb
 	$(MAKE) equivalence LEVEL=$(ECO_LEVEL)
+
+.PHONY: signoff-eco1 ci-eco1
+signoff-eco1:
+	status=0; \
+	signoff run signoff/$(ECO_LEVEL).toml -j 6 --record --out $(BUILD)/signoff/$(ECO_LEVEL) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	exit $$status
+
+# The ECO stage on the eight-thread database that CI has routed, with the router checks, the
+# early sign-off of its layout and the own checks.
+ci-eco1:
+	$(MAKE) eco-source
+	$(MAKE) synth LEVEL=$(ECO_LEVEL)
+	$(MAKE) eco1-stage LEVEL=$(ECO_LEVEL)
+	$(MAKE) layout-checks LEVEL=$(ECO_LEVEL)
+	signoff run signoff/$(ECO_LEVEL).toml -j 7 --early $(ECO_OUT)/final.def --out $(BUILD)/signoff/$(ECO_LEVEL)-early
+	$(MAKE) eco1-scan-shift eco1-floorplan eco1-pins eco1-equivalence LEVEL=$(ECO_LEVEL)
 
 # CONTINUOUS INTEGRATION
 ci:

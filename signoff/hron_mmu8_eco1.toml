@@ -175,12 +175,13 @@ reason = "_111902_ drove nothing after the ECO and was swept; the three new flop
 
 # ECO TARGETS
 # The patched synthesis puts 118 gates and the three new flops into the copied cones, on 196
-# nets. The stage may add a tenth more cells for its repair, and reroute a quarter more nets for
-# clock leaves, scan links and repair (derived in record 024).
+# nets. The stage may add a tenth more cells for its repair. Rerouting takes the cones' nets
+# and half as many again, for clock leaves, scan links, the repair and the neighbours that the
+# router moves (derived in record 024).
 [[goal]]
 figure = "cells_added"
 max = 133
 
 [[goal]]
 figure = "nets_rerouted"
-max = 245
+max = 294

@@ -26,9 +26,17 @@ for level in hron_mmu8 hron_mmu; do
   step function-$level signoff run signoff/$level.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-$level
 done
 
+# FUNCTION OF ECO 1: the patches applied to a copy, then lock, design and bench of the copy
+eco_function() {
+  make eco-source && signoff run signoff/hron_mmu8_eco1.toml -j 8 --only lock,design,bench \
+    --out build/signoff/ci-function-hron_mmu8_eco1
+}
+step function-hron_mmu8_eco1 eco_function
+
 # FOUR-STATE RESET CHECK, seen to fail on its bad case first
 step xcheck-hron_mmu8 env DESIGN_JSON=designs/hron_mmu8.json bash tests/xcheck.sh --self-test
 step xcheck-hron_mmu env DESIGN_JSON=design.json bash tests/xcheck.sh --self-test
+step xcheck-hron_mmu8_eco1 env DESIGN_JSON=designs/hron_mmu8_eco1.json bash tests/xcheck.sh --self-test
 
 # FLOWS AT FULL SIZE THROUGH DETAILED ROUTING, WITH THEIR CHECKS
 # Both levels side by side, each on its own pinned thread count.
@@ -49,6 +57,17 @@ flows() {
   [ $four -eq 0 ] && [ $status -eq 0 ]
 }
 step flows flows
+
+# ECO 1 ON THE ROUTED EIGHT-THREAD DATABASE
+eco() {
+  local started=$SECONDS
+  make ci-eco1 > build/ci_eco1.log 2>&1
+  local status=$?
+  grep -h "^eco_cones\|^functional_eco: .*\(added\|rerouted\|repair\|chains\)\|^eco1 \|^checks: PASS\|PASS\|FAIL\|as it must" build/ci_eco1.log
+  echo "eco: $((SECONDS - started)) s"
+  return $status
+}
+step eco eco
 
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${names[*]}"
