@@ -144,6 +144,12 @@ eco1-pins: $(ECO_OUT)/final.odb
 	grep -q "pin req_ea\[5\] differs in its shapes" $(ECO_OUT)/logs/pins_moved.log
 	@echo "pin_table: the moved pin is seen, as it must be"
 
+# The new cells of the ECO on the layout: gates in red, flops in blue.
+.PHONY: eco1-picture
+eco1-picture: $(ECO_OUT)/final.odb
+	PICTURE_LEFS="$(PLATFORM_LEFS)" PICTURE_DEF=$(ECO_OUT)/final.def PICTURE_CHANGES=$(ECO_OUT)/reports/eco1_changes.txt \
+	PICTURE_PNG=doc/layout_$(ECO_LEVEL).png PICTURE_WIDTH=640 klayout -zz -r scripts/eco_picture.py
+
 eco1-equivalence: $(ECO_OUT)/final.odb
 	$(MAKE) equivalence LEVEL=$(ECO_LEVEL)
 
