@@ -11,7 +11,7 @@ case $simulator in
   *) echo "usage: run_bench.sh [verilator|four-state] [RUN]"; exit 2 ;;
 esac
 design=${DESIGN_JSON:-design.json}
-build=build/tb/$simulator-$(basename "$design" .json)
+build=$root/build/tb/$simulator-$(basename "$design" .json)
 mkdir -p "$build"
 
 # SOURCES
@@ -26,16 +26,20 @@ rtl = [f for f in rtl if f.endswith("_pkg.sv")] + sorted(f for f in set(rtl + gl
 bench = design["bench"]["files"]
 sim_dir = os.path.join(os.path.dirname(rtl_dir), "sim")
 macros = [f for f in (sim_dir + "/fakeram_256x64.sv", sim_dir + "/fakeram_32x46.sv") if os.path.exists(f) and f not in rtl + bench]
-incdirs = ["+incdir+" + d for d in design["bench"].get("inc") or []]
 defines = ["+define+%s=%s" % item for item in (design.get("defines") or {}).items()]
+incdirs = ["+incdir+" + os.path.abspath(d) for d in design["bench"].get("inc") or []]
 with open(files, "w") as out:
-    for name in defines + incdirs + rtl + macros + bench + [cell_model]:
+    for name in defines + incdirs + [os.path.abspath(f) for f in rtl + macros + bench] + [cell_model]:
         out.write(name + "\n")
 with open(runs, "w") as out:
     for entry in design["bench"]["plusargs"]:
         out.write(entry + "\n")
 PY
 period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design")
+
+# The four-state simulator looks for included files in its working folder first, so a patched
+# copy runs from its own root, where its includes lie.
+rundir=$(python3 -c "import json, os, sys; inc = json.load(open(sys.argv[1]))['bench'].get('inc') or ['.']; print(os.path.abspath(inc[0]))" "$design")
 
 # BUILD
 bash tools/simulate.sh build $state "$build" hron_mmu_tb "$build/files.f"
@@ -51,8 +55,8 @@ while read -r entry; do
   start=$(date +%s.%N)
   status=0
   # shellcheck disable=SC2086
-  bash tools/simulate.sh run $state "$build" hron_mmu_tb "$build/files.f" $entry +period_ns=$period > "$log" 2>&1 \
-    || status=$?
+  (cd "$rundir" && bash "$root/tools/simulate.sh" run $state "$build" hron_mmu_tb "$build/files.f" $entry +period_ns=$period) \
+    > "$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1 || true)
   # A failed assertion or a non-zero exit fails the run even after BENCH PASS
