@@ -364,9 +364,10 @@ database at SS and FF with estimated wires.
      - The bench lists a ``control`` run that it does not have, and the model has no
        inhibit bit. With ``inhibit_now`` stuck at 0 all eleven other runs pass.
      - high
-     - A model patch and a bench patch with the ``control`` test are being written from the
-       specification. Open.
-     - bench ``+test=control``, mutants (open)
+     - The model patch computes the bit, and the bench patch adds the ``control`` test,
+       written from the specification. It fails with inhibit forced to 0 in the pipeline
+       (5,735 wrong responses) and with CONTROL writes that start no copy.
+     - bench ``+test=control``; coverage and mutants of the ECO sign-off
    * - E2
      - Two new ``hclk`` flops must sit ahead of the only lockup latch (chain 13), which
        would then hold 1,381 flops against 1,379 elsewhere.
@@ -429,4 +430,5 @@ database at SS and FF with estimated wires.
      - The interface specification (Resets) now says that a write while ``rst_n`` is low
        may clear pending before the ``clk`` side has the value, which then arrives with the
        start-up copy before ``req_ready`` rises. The RTL is unchanged.
-     - bench ``+test=control``, ``rst_n`` alone in mid-traffic
+     - bench ``+test=control`` checks ``rst_n`` alone in mid-traffic with CONTROL kept; a
+       write while ``rst_n`` is low is not tested
