@@ -433,11 +433,25 @@ The frozen RTL, bench and scripts stay as they are, and make still rebuilds the 
   gate drives, and goes into the chain behind the nearest flop of its clock, ahead of the
   lockup latch for ``hclk``. Chain-end flops then move to neighbouring chains until no two
   chains differ by more than one flop.
-- Route and repair. Every net whose pins changed loses its wires and is routed again
-  (incremental global route, then detailed route). Setup, hold and slew are repaired on
-  extracted wires in every mode, and the release's fill goes back where its sites are free.
+- Route. Every net whose pins changed loses its wires and is routed again (incremental
+  global route, then detailed route), and the wires are extracted.
+- Repair. The release met every mode and corner, so only paths through a changed net can
+  fail, and a general repair would rework the whole block. Each round takes the endpoints
+  under 5 ps of setup at SS or of hold at FF in every mode, and the nets that break a slew or
+  load limit. A hold miss gets a BUFx2 in front of its endpoint. A setup miss or a broken
+  limit sizes up the ECO's own cells, or buffers the loads where the driver cannot grow. Only
+  the new and resized cells may move, and what changed is routed and extracted again. A miss
+  on a path that no changed net carries stops the stage, and so does a limit broken on a
+  release net. The release's fill then goes back where its sites are free.
+- Hold. ``[frozen]`` in the ECO's sign-off configuration holds ports, pins, pin order,
+  outline, the placement of every release cell, the clock tree and the M8 and M9 supply
+  wiring against the release database, and lists each removed cell and added flop with its
+  reason. Its goals bound the cells added and nets rerouted by the size of the patch's
+  synthesized cones.
 
-The next ECO adds its patch to ``eco/`` and runs the same stage with a new prefix.
+The next ECO adds its patch to ``eco/`` (the patches of earlier ECOs stay, so the copy
+holds the whole change), starts from the database of the last release, and runs the same
+stage with a new prefix, a design file and a sign-off configuration of its own.
 
 Eight-thread level
 ------------------
