@@ -397,9 +397,12 @@ database at SS and FF with estimated wires.
      - Cones copied up to start points duplicate shared decode and the reset buffers, and
        the sweep of old cones removes little.
      - medium
-     - None yet. The first run added 118 gates and removed one. Stopping cones at nets that
-       the database already has is the next step.
-     - frozen figures cells_added and cells_removed (not yet run)
+     - Not mended in ECO 1. The stage copies 118 gates and removes one. The worst case is the
+       reset of ``u_cfg_cdc.inhibit``: its cone copies the inverter and BUFx24 (SLVT) that
+       drive the 252 loads of the ``clk`` reset synchronizer, to serve one flop. Stopping a
+       cone at a net that the database already has (equal value over the patterns, then
+       proved by equivalence) is left to the next ECO and listed as a known limit.
+     - sign-off goals cells_added (122, at most 133) and cells_removed (1)
    * - E6
      - The ECO configuration had no ``[frozen]`` table.
      - medium
