@@ -35,3 +35,24 @@ hron_mmu8,setup_slack_ns,0.04078
 hron_mmu8,synth_cells,78728
 hron_mmu8,timed_endpoints,140002
 hron_mmu8,wire_length_um,858292
+hron_mmu8_eco1,bench_bist_cycles,5141
+hron_mmu8_eco1,bench_cycles,5755
+hron_mmu8_eco1,bench_hit_latency_cycles,7
+hron_mmu8_eco1,bench_inhibit_hit_latency_cycles,7
+hron_mmu8_eco1,bench_inhibit_lookup_rate_pct,100
+hron_mmu8_eco1,bench_inhibit_snoop_rate_pct,100
+hron_mmu8_eco1,bench_lookup_rate_pct,100
+hron_mmu8_eco1,bench_snoop_rate_pct,100
+hron_mmu8_eco1,cell_area_um2,15932.4
+hron_mmu8_eco1,core_area_um2,41380.3
+hron_mmu8_eco1,die_area_um2,42287.9
+hron_mmu8_eco1,excepted_endpoints,400
+hron_mmu8_eco1,exceptions,16
+hron_mmu8_eco1,hold_slack_ns,0.01043
+hron_mmu8_eco1,max_delays_ns,12.083
+hron_mmu8_eco1,period_ns,0.833
+hron_mmu8_eco1,power_mw,153.784
+hron_mmu8_eco1,setup_slack_ns,0.040694
+hron_mmu8_eco1,synth_cells,78900
+hron_mmu8_eco1,timed_endpoints,140020
+hron_mmu8_eco1,wire_length_um,860182
