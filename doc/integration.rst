@@ -9,8 +9,9 @@ ordering rules are specified in the Hron-MMU interface note. These notes give wh
 parent needs to place, power, clock and test the block, and the rules that its neighbours
 must keep.
 
-The block is not signed off yet. The open items and their figures are kept in the status of
-the Hron-MMU README. Every figure below names the layout run that it comes from.
+Both levels are signed off as release 1.1 (``hron_mmu`` unchanged since release 1.0), and
+release 1.2 of ``hron_mmu8`` adds one register. What is closed and open is kept in the status
+of the Hron-MMU README. Every figure below names the layout run that it comes from.
 
 Normal operation
 ----------------
@@ -405,7 +406,12 @@ wiring stand as they were, and the new cells sit in free sites.
   other. The tester takes the flop order and inversions from the scan description of the
   release 1.2 views; the description of release 1.1 no longer holds.
 - A parent that was timed with the views of release 1.1 must be timed again with those of
-  release 1.2, because the repair of the ECO resized one flop and added a buffer.
+  release 1.2, because the ECO added cells inside the block. Its supply, clock and port
+  figures are those of release 1.1 within 0.1 ps and 0.1 mW (record 026: setup +40.7 ps,
+  port skew 15.8 ps, 153.8 mW, static drop 1.80% on VDD and 1.55% on VSS).
+- ``make views LEVEL=hron_mmu8_eco1`` writes the views of release 1.2 into
+  ``build/hron_mmu8_eco1/views``. They were read back with no fault at any corner, and the
+  924 pins of the routed layout equal those of release 1.1, shape for shape (record 024).
 
 What these notes rest on
 ------------------------
