@@ -398,7 +398,10 @@ Capturing flop                             Launching flop                     Cl
 ``u_cfg_cdc.u_sync_bist_done.first``       ``status_done``                    clk, hclk   +149.8 ps
 =========================================  =================================  ==========  ==========
 
-The figures are from the shift mode of release run 021 at FF. No mode checks the following:
+The figures are from the shift mode of release run 021 at FF. At release 1.2 the ECO adds the
+crossing from ``u_cfg_cdc.held_inhibit`` (``hclk``) to ``u_cfg_cdc.inhibit`` (``clk``), whose
+hold at FF is +10.4 ps after the ECO's repair gave it one ``BUFx2`` (record 026), so there
+``hclk`` may lead ``clk`` at the pins by 10 ps only. No mode checks the following:
 
 - The ``scan_en`` edges. ``scan_en`` is constant in every mode, so no ``SE`` pin is timed.
   Its buffer tree reaches the ``SE`` pins 0.20 to 2.50 ns after the port at SS, and the
