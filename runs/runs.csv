@@ -68,3 +68,4 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 024_eco1_held_repair,eco1,34.3,0.0,15.2,0,0,98491,28960,70.0
 026_release_1_2_signoff,signoff,40.7,0.0,10.4,0,0,98458,,70.5
 027_release_1_2,signoff,40.7,0.0,10.4,0,0,98458,,70.5
+028_ci_release_1_2,ci,,,,,,,,
