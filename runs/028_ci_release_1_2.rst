@@ -16,7 +16,7 @@ Figure                      Record 022       This run
 Steps                       6                8
 Both flows, side by side    not timed alone  743 s
 ECO stage and its checks                     425 s
-Whole CI                    1,654 s          2,094 s
+Whole CI                    2,123 s          2,094 s
 ==========================  ===============  ===============
 
 The ECO's steps (function of the patched copy, its four-state check, and the ECO stage on the
