@@ -2,8 +2,7 @@ Run 025: function of ECO 1, and its steps in CI
 ===============================================
 
 The model and bench patches (``eco/02_control_model.patch``, ``eco/03_control_bench.patch``)
-were written from the changed interface specification by an engineer who wrote none of the
-RTL patch. The model holds CONTROL, copies inhibit with the other four values and sets I in
+were written from the changed interface specification, apart from the RTL patch. The model holds CONTROL, copies inhibit with the other four values and sets I in
 every response without a fault while its ``clk`` copy is 1. The bench's new ``control`` run
 checks the reset value and read-back, pending after a CONTROL write, inhibit on hits, after
 reloads and in real mode (``0110``), faults with WIMG ``0000``, the PTE's own WIMG once
