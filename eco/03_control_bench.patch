@@ -1,6 +1,6 @@
 --- a/tb/hron_mmu_control_cases.svh
 +++ b/tb/hron_mmu_control_cases.svh
-@@ -0,0 +1,316 @@
+@@ -0,0 +1,475 @@
 +  // CONTROL REGISTER
 +  // Compares the WIMG of every response to a request accepted at or after since and answered by
 +  // latest with the page's own WIMG, I set when inhibit is expected, and zero on a fault. Returns
@@ -86,6 +86,120 @@
 +    wait_quiet();
 +  endtask
 +
++  // Writes CONTROL and reads CONFIG_STATUS and CONTROL in the two transfers right behind it.
++  task automatic write_control_read_back(logic [31:0] value, output logic [31:0] status, output logic [31:0] control);
++    ahb_op_t ops[$];
++    ahb_op_t op;
++    op.write = 1;
++    op.addr = REG_CONTROL;
++    op.size = 3'd2;
++    op.wdata = value;
++    op.unselected = 0;
++    ops.push_back(op);
++    op.write = 0;
++    op.addr = REG_CONFIG_STATUS;
++    ops.push_back(op);
++    op.addr = REG_CONTROL;
++    ops.push_back(op);
++    u_ahb.run(ops);
++    if (ops[0].error || ops[1].error || ops[2].error) fail($sformatf("CONTROL write of %h or its read-back got ERROR", value));
++    status = ops[1].rdata;
++    control = ops[2].rdata;
++  endtask
++
++  // Writes CONTROL with the value it holds: a copy starts, and the pages that hit before still
++  // hit with the same WIMG.
++  task automatic rewrite_control(bit inhibit, int count);
++    logic [31:0] status;
++    logic [31:0] control;
++    realtime start;
++    int forced;
++    string what = $sformatf("CONTROL written again with %0d", inhibit);
++    write_control_read_back({31'b0, inhibit}, status, control);
++    if (status[0] != 1'b1) fail($sformatf("%s: CONFIG_STATUS.pending not set right after the write", what));
++    if (control != {31'b0, inhibit}) fail($sformatf("%s: CONTROL reads %h right behind the write", what, control));
++    wait_settled();
++    issue_mapped(count, LOAD, start);
++    if (reads_since(start) != 0) fail($sformatf("%s: %0d L2 reads for pages that hit before", what, reads_since(start)));
++    forced = check_wimg(start, $realtime, inhibit, what);
++    if (inhibit) expect_forced(forced, what);
++  endtask
++
++  // Holds rst_n low across a CONTROL write and its read-back, then for hold_cycles more. With
++  // no hold the copy started by the write can still be crossing when rst_n rises.
++  task automatic clk_reset_with_control(bit inhibit, int hold_cycles);
++    logic [31:0] status;
++    logic [31:0] control;
++    #(period_ns * (0.1 + 0.8 * random_range(0, 100) / 100.0));
++    rst_n = 0;
++    cycles(4);
++    write_control_read_back({31'b0, inhibit}, status, control);
++    if (status[0] != 1'b1) fail("CONFIG_STATUS.pending not set right after a CONTROL write during rst_n");
++    if (control != {31'b0, inhibit}) fail($sformatf("CONTROL reads %h during rst_n after a write of %0d", control, inhibit));
++    if (hold_cycles > 0) begin
++      cycles(hold_cycles);
++      ahb_expect(REG_CONTROL, {31'b0, inhibit}, "CONTROL late in rst_n");
++    end
++    #(period_ns * (0.1 + 0.8 * random_range(0, 100) / 100.0));
++    rst_n = 1;
++  endtask
++
++  // Fresh page with R, C and I clear whose two groups no other page hashes to, so that its L2
++  // reads and R/C stores can be told apart.
++  function automatic int add_lone_page(int segment, bit secondary);
++    for (int attempt = 0; attempt < 50; attempt++) begin
++      logic [63:0] ea = page_ea(segment, 28'(random32()));
++      logic [61:0] vpn = make_vpn(segments[segment].entry, ea);
++      int page;
++      if (vpn_in_use(vpn) || group_in_use(group_address(table_cfg, group_hash(vpn, 0)))
++          || group_in_use(group_address(table_cfg, group_hash(vpn, 1))))
++        continue;
++      page = add_page_at(segment, ea, 2'b10, 0, 0, 0, secondary, 4);
++      if (page < 0) continue;
++      pages[page].pte[7] = 1'b0;
++      memory.write_pte(pages[page].group, pages[page].slot, pages[page].pte);
++      return page;
++    end
++    fail($sformatf("bench: no room for a lone page of segment %0d", segment));
++    return -1;
++  endfunction
++
++  // L2 reads and R/C stores of one page since a time, as text. Store addresses are counted
++  // from the PTE's second doubleword, so that twin pages give the same text.
++  function automatic string page_traffic(int page, realtime since);
++    logic [52:0] address = rc_address(pages[page].group, pages[page].slot);
++    string text = $sformatf("%0d primary and %0d secondary reads",
++                            reads_of(group_address(table_cfg, group_hash(pages[page].vpn, 0)), since),
++                            reads_of(group_address(table_cfg, group_hash(pages[page].vpn, 1)), since));
++    foreach (rc_stores[index]) begin
++      if (rc_stores[index].taken < since || rc_stores[index].address[52:4] != pages[page].group) continue;
++      text = {text, $sformatf(", store at dword %0d bytes %b data %h", int'(rc_stores[index].address[3:0]) - int'(address[3:0]),
++                              rc_stores[index].strobes, rc_stores[index].data)};
++    end
++    return text;
++  endfunction
++
++  // Loads every page of the list, then stores to each twice, and returns each page's traffic.
++  task automatic touch_for_stores(int list[$], bit inhibit, output string traffic[$]);
++    realtime start;
++    int forced;
++    string what = $sformatf("R/C pages with inhibit %0d", inhibit);
++    set_inhibit(inhibit);
++    start = $realtime;
++    foreach (list[index]) issue(list[index], LOAD);
++    wait_quiet();
++    foreach (list[index]) issue(list[index], STORE);
++    wait_quiet();
++    foreach (list[index]) issue(list[index], STORE);
++    wait_quiet();
++    forced = check_wimg(start, $realtime, inhibit, what);
++    if (inhibit) expect_forced(forced, what);
++    if (stores_since(start) != 2 * list.size())
++      fail($sformatf("%s: %0d R/C stores for %0d pages, expected %0d", what, stores_since(start), list.size(), 2 * list.size()));
++    traffic.delete();
++    foreach (list[index]) traffic.push_back(page_traffic(list[index], start));
++  endtask
++
 +  task automatic test_control();
 +    int first_extra;
 +    int reload_first;
@@ -94,10 +208,11 @@
 +    realtime start;
 +    realtime settled;
 +    logic [31:0] data;
++    logic [31:0] status;
 +    bit error;
 +    bit value;
-+    ahb_op_t ops[$];
-+    ahb_op_t op;
++    int lone[2][$];
++    string traffic[2][$];
 +    watchdog_cycles = 40000;
 +    standard_setup(0, thread_count(8), 2, 8, 4);
 +    first_extra = pages.size();
@@ -120,20 +235,9 @@
 +    ahb_expect(REG_CONTROL, 32'h0, "CONTROL cleared");
 +
 +    // CONFIG_STATUS.pending right after a CONTROL write, and the value read right behind it
-+    op.write = 1;
-+    op.addr = REG_CONTROL;
-+    op.size = 3'd2;
-+    op.wdata = 32'h1;
-+    op.unselected = 0;
-+    ops.push_back(op);
-+    op.write = 0;
-+    op.addr = REG_CONFIG_STATUS;
-+    ops.push_back(op);
-+    op.addr = REG_CONTROL;
-+    ops.push_back(op);
-+    u_ahb.run(ops);
-+    if (ops[1].rdata[0] != 1'b1) fail("CONFIG_STATUS.pending not set right after a CONTROL write");
-+    if (ops[2].rdata != 32'h1) fail($sformatf("CONTROL reads %h right behind its write of 1", ops[2].rdata));
++    write_control_read_back(32'h1, status, data);
++    if (status[0] != 1'b1) fail("CONFIG_STATUS.pending not set right after a CONTROL write");
++    if (data != 32'h1) fail($sformatf("CONTROL reads %h right behind its write of 1", data));
 +    wait_settled();
 +    set_inhibit(0);
 +
@@ -159,6 +263,9 @@
 +    isolated_hit(1, LOAD);
 +    if (reads_since(start) != 0) fail($sformatf("%0d L2 reads for hits with inhibit set", reads_since(start)));
 +    expect_forced(check_wimg(start, $realtime, 1, "hits with inhibit set"), "hits");
++
++    // The value already held, written again
++    rewrite_control(1, first_extra);
 +
 +    // Responses after reloads, by the primary and the secondary hash
 +    reload_first = pages.size();
@@ -211,6 +318,7 @@
 +    for (int number = 0; number < 4; number++) issue_raw(random_range(0, 7), random64(), REAL);
 +    wait_quiet();
 +    void'(check_wimg(start, $realtime, 0, "real mode with inhibit cleared"));
++    rewrite_control(0, first_extra);
 +
 +    // CONTROL copies under traffic: requests in flight may use either value, those accepted
 +    // once pending reads zero use the new one
@@ -316,6 +424,57 @@
 +    set_inhibit(0);
 +    issue_mapped(pages.size(), STORE, start);
 +    void'(check_wimg(start, $realtime, 0, "inhibit cleared after rst_n"));
++
++    // CONTROL written while rst_n is low, set then cleared, with requests offered in the first
++    // cycle after rst_n. The second write ends right before rst_n rises.
++    for (int round = 0; round < 2; round++) begin
++      string what;
++      int forced;
++      value = (round == 0);
++      what = $sformatf("first requests after CONTROL was written with %0d during rst_n", value);
++      clk_reset_with_control(value, round == 0 ? 40 : 0);
++      start = $realtime;
++      issue_raw(random_range(0, 7), random64(), REAL);
++      issue_raw(segments[0].thread, pages[0].ea, LOAD);
++      for (int number = 0; number < 4; number++) issue_raw(random_range(0, 7), random64(), REAL | 5'(random32()));
++      wait_ready(1500);
++      wait_quiet();
++      forced = check_wimg(start, $realtime, value, what);
++      if (value) expect_forced(forced, what);
++      if (faults_since(start, FAULT_SEGMENT) == 0) fail("bench: no segment fault right after rst_n");
++      ahb_expect(REG_CONTROL, {31'b0, value}, "CONTROL after rst_n");
++      wait_settled();
++      load_all_segments();
++      issue_mapped(16, LOAD, start);
++      expect_refetch(1, start, "first lookup after rst_n");
++      what = $sformatf("reloads after CONTROL was written with %0d during rst_n", value);
++      forced = check_wimg(start, $realtime, value, what);
++      if (value) expect_forced(forced, what);
++    end
++
++    // Twin pages touched alike, one set with inhibit set and one with it clear, must give the
++    // same L2 reads and R/C stores
++    for (int number = 0; number < 8; number++) begin
++      int segment = (2 * number + 1) % segments.size();
++      int first = add_lone_page(segment, number % 4 == 3);
++      int second = add_lone_page(segment, number % 4 == 3);
++      if (first < 0 || second < 0) continue;
++      lone[0].push_back(first);
++      lone[1].push_back(second);
++    end
++    touch_for_stores(lone[0], 1, traffic[0]);
++    touch_for_stores(lone[1], 0, traffic[1]);
++    for (int index = 0; index < lone[0].size(); index++) begin
++      bit secondary = pages[lone[0][index]].secondary;
++      string referenced = $sformatf("store at dword 0 bytes 10000000 data %h", 64'h0100_0000_0000_0000);
++      string changed = $sformatf("store at dword 0 bytes 01000000 data %h", 64'h0001_0000_0000_0000);
++      string expected = $sformatf("1 primary and %0d secondary reads, %s, %s", secondary, referenced, changed);
++      if (traffic[0][index] != traffic[1][index])
++        fail($sformatf("page %0d with inhibit set gave %s; its twin page %0d with inhibit clear gave %s", lone[0][index],
++                       traffic[0][index], lone[1][index], traffic[1][index]));
++      if (traffic[0][index] != expected)
++        fail($sformatf("page %0d with inhibit set gave %s, expected %s", lone[0][index], traffic[0][index], expected));
++    end
 +  endtask
 --- a/tb/hron_mmu_directed.svh
 +++ b/tb/hron_mmu_directed.svh
@@ -388,6 +547,16 @@
        default:     fail($sformatf("unknown test %s", test_name));
      endcase
      finish_test();
+--- a/tb/hron_mmu_tb_pkg.sv
++++ b/tb/hron_mmu_tb_pkg.sv
+@@ -259,6 +259,7 @@
+     realtime taken;
+     logic [52:0] address;
+     logic [7:0] strobes;
++    logic [63:0] data;
+     logic [2:0] id;
+     realtime acked;
+   } rc_store_t;
 --- a/tb/hron_mmu_tests.svh
 +++ b/tb/hron_mmu_tests.svh
 @@ -395,3 +395,4 @@
@@ -438,7 +607,15 @@
            end
            else begin
              candidate.from_pte = 0;
-@@ -396,6 +398,21 @@
+@@ -329,6 +331,7 @@
+     store.taken = $realtime;
+     store.address = address;
+     store.strobes = strobes;
++    store.data = data;
+     store.id = id;
+     store.acked = NEVER;
+     unacked[id] = store;
+@@ -396,6 +399,21 @@
      return 0;
    endfunction
  
