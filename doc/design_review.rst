@@ -433,5 +433,6 @@ database at SS and FF with estimated wires.
      - The interface specification (Resets) now says that a write while ``rst_n`` is low
        may clear pending before the ``clk`` side has the value, which then arrives with the
        start-up copy before ``req_ready`` rises. The RTL is unchanged.
-     - bench ``+test=control`` checks ``rst_n`` alone in mid-traffic with CONTROL kept; a
-       write while ``rst_n`` is low is not tested
+     - bench ``+test=control`` checks ``rst_n`` alone in mid-traffic with CONTROL kept, and
+       CONTROL written with 1 and with 0 while ``rst_n`` is low, with requests offered in the
+       first cycle after it (record 029)

@@ -69,3 +69,5 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 026_release_1_2_signoff,signoff,40.7,0.0,10.4,0,0,98458,,70.5
 027_release_1_2,signoff,40.7,0.0,10.4,0,0,98458,,70.5
 028_ci_release_1_2,ci,,,,,,,,
+029_eco1_bench_and_signoff,signoff,40.7,0.0,10.4,0,0,98458,,70.5
+030_release_1_2_rerun,signoff,40.7,0.0,10.4,0,0,98458,,70.5
