@@ -71,3 +71,4 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 028_ci_release_1_2,ci,,,,,,,,
 029_eco1_bench_and_signoff,signoff,40.7,0.0,10.4,0,0,98458,,70.5
 030_release_1_2_rerun,signoff,40.7,0.0,10.4,0,0,98458,,70.5
+031_ci_5300c40,ci,,,,,,,,
