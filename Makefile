@@ -170,6 +170,48 @@ ci-eco1:
 	signoff run signoff/$(ECO_LEVEL).toml -j 7 --early $(ECO_OUT)/final.def --out $(BUILD)/signoff/$(ECO_LEVEL)-early
 	$(MAKE) eco1-scan-shift eco1-floorplan eco1-pins eco1-equivalence LEVEL=$(ECO_LEVEL)
 
+# SECOND LAYOUT OF THE EIGHT-THREAD LEVEL
+# Release 1.2's function, the patched copy, laid out anew on release 1.1's outline, macros and pins
+# by the settings in flow/settings/, with the chains stitched in the order of the clock tree and
+# hold margins derived from sign-off's extraction. make gds LEVEL=hron_mmu8_layout2 builds it.
+LAYOUT2_LEVEL := hron_mmu8_layout2
+LAYOUT2_OUT := $(BUILD)/$(LAYOUT2_LEVEL)
+.PHONY: layout2-checks layout2-xcheck layout2-pins signoff-layout2 ci-layout2
+
+# The checks that sign-off does not make: the four-state reset check of the patched RTL, the
+# scan flush of every chain, the floorplan against release 1.1's plan, equivalence with the
+# patched RTL, the hold-buffer census against the layout's targets, and the pins against
+# release 1.2.
+layout2-checks:
+	$(MAKE) -k layout2-xcheck scan-shift check-floorplan check-floorplan-bad equivalence hold-census layout2-pins LEVEL=$(LAYOUT2_LEVEL)
+
+layout2-xcheck: $(ECO_SRC)/applied
+	DESIGN_JSON=designs/$(LAYOUT2_LEVEL).json bash tests/xcheck.sh --self-test
+
+# Pin for pin, shape for shape and in order, against release 1.2; the check must see a pin
+# moved by one track.
+layout2-pins: $(LAYOUT2_OUT)/final.odb
+	python3 scripts/pin_table.py $(ECO_OUT)/final.def | tail -n +2 > $(LAYOUT2_OUT)/reports/pin_table_release.rst
+	python3 scripts/pin_table.py $(LAYOUT2_OUT)/final.def | tail -n +2 > $(LAYOUT2_OUT)/reports/pin_table.rst
+	diff $(LAYOUT2_OUT)/reports/pin_table_release.rst $(LAYOUT2_OUT)/reports/pin_table.rst
+	python3 scripts/pin_table.py $(LAYOUT2_OUT)/final.def --compare $(ECO_OUT)/final.def
+	python3 tests/cases/pins_moved.py $(LAYOUT2_OUT)/final.def $(LAYOUT2_OUT)/logs/pins_moved.def
+	! python3 scripts/pin_table.py $(LAYOUT2_OUT)/logs/pins_moved.def --compare $(ECO_OUT)/final.def > $(LAYOUT2_OUT)/logs/pins_moved.log
+	grep -q "pin req_ea\[5\] differs in its shapes" $(LAYOUT2_OUT)/logs/pins_moved.log
+	@echo "pin_table: the moved pin is seen, as it must be"
+
+signoff-layout2:
+	status=0; \
+	signoff run signoff/$(LAYOUT2_LEVEL).toml -j 6 --record --out $(BUILD)/signoff/$(LAYOUT2_LEVEL) || status=1; \
+	$(MAKE) layout2-checks || status=1; \
+	exit $$status
+
+# Through detailed routing, with the router checks, the early sign-off of its placement and the
+# own checks; the pins are compared once the ECO of release 1.2 is built beside it.
+ci-layout2:
+	$(MAKE) ci-flow LEVEL=$(LAYOUT2_LEVEL)
+	$(MAKE) hold-census LEVEL=$(LAYOUT2_LEVEL)
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash tests/ci.sh

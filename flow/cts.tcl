@@ -83,6 +83,14 @@ foreach entry $macro_clocks {
   $buffer setPlacementStatus PLACED
 }
 
+# SCAN ORDER
+# A level whose settings ask for it has its chains stitched again in the order of the tree.
+if {$scan_order eq "leaves"} {
+  source flow/scan.tcl
+  source flow/scan_order.tcl
+  scan_order_by_leaves 16 {[.]first[$]} $build/reports/scan_chains.txt
+}
+
 # TIMING BEHIND THE TREE
 # The constraints are read again, so that port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1
@@ -91,9 +99,10 @@ estimate_parasitics -placement
 repair_timing -setup
 
 # HOLD
-# Repaired at the fast corner in every mode, 15 ps beyond the limit: estimates read early paths
-# a few ps slower than the extraction that sign-off makes, and wires are still to come.
-repair_timing -hold -hold_margin 15
+# Repaired at the fast corner in every mode, beyond the limit by the level's margin (15 ps unless
+# its settings derive another): estimates read early paths a few ps slower than the extraction
+# that sign-off makes, and wires are still to come.
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement
 

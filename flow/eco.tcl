@@ -22,10 +22,11 @@ read_flow_sdc
 
 # REPAIR ON EXTRACTED WIRES
 # Each round extracts the routed wires, repairs setup and hold in every mode, routes the changed
-# nets again and keeps the round only if it gains. Hold aims 10 ps past the limit at the fast
-# corner, where sign-off's own extraction has read a few ps below the router's.
+# nets again and keeps the round only if it gains. Hold aims past the limit at the fast corner
+# by the level's margin (10 ps by default), since sign-off's own extraction has read a few ps
+# below the router's.
 extract_wires
-repair_on_extracted_wires -rounds 4 -setup_margin 3 -hold_margin 10
+repair_on_extracted_wires -rounds 4 -setup_margin 3 -hold_margin $eco_hold_margin
 
 # CHECKS
 check_routing_rules $build/reports/eco_drc.rpt

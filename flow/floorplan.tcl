@@ -40,8 +40,8 @@ set core_height [expr {ceil($core_area / $core_width / $row) * $row}]
 # bumps and the pins where they are: hron_mmu at RTL freeze (run 010), hron_mmu8 at its first
 # routed layout (run 019).
 set frozen_outlines {hron_mmu {238.788 149.31} hron_mmu8 {257.148 160.92}}
-if {[dict exists $frozen_outlines $level]} {
-  lassign [dict get $frozen_outlines $level] frozen_width frozen_height
+if {[dict exists $frozen_outlines $plan_level]} {
+  lassign [dict get $frozen_outlines $plan_level] frozen_width frozen_height
   if {abs($core_width - $frozen_width) > 5.0 || abs($core_height - $frozen_height) > 3.0} {
     puts [format "outline: the netlist asks for %.2f x %.2f um, the frozen outline is kept" $core_width $core_height]
   }
@@ -134,7 +134,7 @@ foreach name [list [lindex $filters 7] [lindex $group_tags 0]] y [lrange $row_y 
 
 # SLB macros: two per tile, tiles in two columns of THREADS/2 rows. At eight threads a strip
 # beside the stack is kept for the TLB's entry flops, so the thread band ends before it.
-set tlb_strip [expr {$level eq "hron_mmu8" ? 22.0 : 0.0}]
+set tlb_strip [expr {$plan_level eq "hron_mmu8" ? 22.0 : 0.0}]
 set band_width [expr {$stack_x - $tlb_strip}]
 set spine_x [expr {$band_width / 2}]
 set tiles_per_column [expr {[llength $slb_macros] / 4}]
@@ -158,14 +158,14 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
-if {$level eq "hron_mmu8"} {
+if {$plan_level eq "hron_mmu8"} {
   source flow/regions.tcl
 }
 
 # PINS
 # West: requests, responses, management. East: L2, R/C stores, snoops. South: AHB, clocks,
 # resets and test pins. The eight-thread level places each pin by its own plan.
-if {$level eq "hron_mmu8"} {
+if {$plan_level eq "hron_mmu8"} {
   source flow/pins.tcl
 } else {
 set west_pins [get_ports {req_* rsp_* mgmt_*}]

@@ -6,6 +6,8 @@ FLOW_STAMPS ?= $(FLOW_OUT)/stamps
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 DESIGN_JSON := $(if $(filter hron_mmu,$(LEVEL)),design.json,designs/$(LEVEL).json)
+# The level whose outline, macros and pins a layout takes (plan_level in its flow settings).
+PLAN_LEVEL := $(if $(filter hron_mmu8_layout2,$(LEVEL)),hron_mmu8,$(LEVEL))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(DESIGN_JSON)")).get("defines") or {}).items()))')
 export DESIGN_JSON
@@ -18,7 +20,10 @@ include tools/tools.mk
 endif
 
 # STAMPS
-# A stage runs again only when the content of its inputs changes, not their dates.
+# A stage runs again only when the content of its inputs changes, not their dates. A level's own
+# settings count among the inputs of every layout stage, its hold margins from the tree on.
+LEVEL_SETTINGS := $(wildcard flow/settings/$(LEVEL).tcl)
+HOLD_SETTINGS := $(wildcard flow/settings/$(LEVEL)_hold.tcl)
 define content_stamp
 	@mkdir -p $(@D)
 	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
@@ -30,17 +35,17 @@ $(FLOW_STAMPS)/synth: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE
 	@mkdir -p $(@D)
 	@(echo "defines: $(RTL_DEFINES)"; cat $(filter-out FORCE,$^)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(FLOW_STAMPS)/floorplan: $(FLOW_OUT)/synth.v $(SDC_FILES) flow/setup.tcl tools/hooks/layout.tcl flow/scan.tcl flow/floorplan.tcl flow/regions.tcl flow/pins.tcl flow/power.tcl FORCE
+$(FLOW_STAMPS)/floorplan: $(FLOW_OUT)/synth.v $(SDC_FILES) flow/setup.tcl $(LEVEL_SETTINGS) tools/hooks/layout.tcl flow/scan.tcl flow/floorplan.tcl flow/regions.tcl flow/pins.tcl flow/power.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/place: $(FLOW_OUT)/floorplan.odb flow/setup.tcl tools/hooks/layout.tcl flow/scan.tcl flow/place.tcl FORCE
+$(FLOW_STAMPS)/place: $(FLOW_OUT)/floorplan.odb flow/setup.tcl $(LEVEL_SETTINGS) tools/hooks/layout.tcl flow/scan.tcl flow/place.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/cts: $(FLOW_OUT)/place.odb flow/setup.tcl tools/hooks/layout.tcl flow/cts.tcl FORCE
+$(FLOW_STAMPS)/cts: $(FLOW_OUT)/place.odb flow/setup.tcl $(LEVEL_SETTINGS) $(HOLD_SETTINGS) tools/hooks/layout.tcl flow/cts.tcl flow/scan.tcl flow/scan_order.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/route: $(FLOW_OUT)/cts.odb flow/setup.tcl tools/hooks/layout.tcl flow/route.tcl FORCE
+$(FLOW_STAMPS)/route: $(FLOW_OUT)/cts.odb flow/setup.tcl $(LEVEL_SETTINGS) $(HOLD_SETTINGS) tools/hooks/layout.tcl flow/route.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/eco: $(FLOW_OUT)/route.odb flow/setup.tcl tools/hooks/layout.tcl flow/eco.tcl FORCE
+$(FLOW_STAMPS)/eco: $(FLOW_OUT)/route.odb flow/setup.tcl $(LEVEL_SETTINGS) $(HOLD_SETTINGS) tools/hooks/layout.tcl flow/eco.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/final: $(FLOW_OUT)/eco.odb flow/setup.tcl tools/hooks/layout.tcl flow/final.tcl FORCE
+$(FLOW_STAMPS)/final: $(FLOW_OUT)/eco.odb flow/setup.tcl $(LEVEL_SETTINGS) $(HOLD_SETTINGS) tools/hooks/layout.tcl flow/final.tcl FORCE
 	$(content_stamp)
 
 # STAGES
@@ -71,17 +76,17 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/gds.py
 # The floorplan and the final layout against the outline, Vt, scan, pin and layer targets.
 # The eight-thread level is also held to its pin plan, and its tiles to their macros at
 # global placement.
-LEVEL_CHECKS = $(if $(filter hron_mmu8,$(LEVEL)),--pin-plan $(FLOW_OUT)/reports/pin_plan.csv --global-place $(FLOW_OUT)/place_global.def)
+LEVEL_CHECKS = $(if $(filter hron_mmu8,$(PLAN_LEVEL)),--pin-plan $(FLOW_OUT)/reports/pin_plan.csv --global-place $(FLOW_OUT)/place_global.def)
 check-floorplan: $(FLOW_OUT)/final.odb
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_OUT)/floorplan.def --def $(FLOW_OUT)/final.def \
-	  --lefs "$(PLATFORM_LEFS)" --flow flow --level $(LEVEL) $(LEVEL_CHECKS)
+	  --lefs "$(PLATFORM_LEFS)" --flow flow --level $(PLAN_LEVEL) $(LEVEL_CHECKS)
 
 # Every target must fail on the bad cases, each with its own message, and the check must end with
 # its own verdict, so that a crash does not pass for it.
 CHECK_BAD_MESSAGES := "core is .* not 1.6:1" "start utilization .* not 66%" "of the cells are SLVT" \
   "stands S, not upright" "lies in the keep-out" "is on the right edge, not the left" \
   "scan chains hold .* more than one apart" "scan flops are on no chain" "is routed on M8" "^check_floorplan: FAIL"
-ifeq ($(LEVEL),hron_mmu8)
+ifeq ($(PLAN_LEVEL),hron_mmu8)
 # Bad copies of the level's own layout: a pin off its plan, two pins swapped, tile 6 far from
 # its macros and an overfull thread band.
 CHECK_BAD8_MESSAGES := "pin req_ea.5. is at .* as planned" "group response is not in bit order" \
@@ -90,7 +95,7 @@ check-floorplan-bad: $(FLOW_OUT)/final.odb
 	python3 tests/cases/floorplan8_bad.py $(FLOW_OUT)/final.def $(FLOW_OUT)/place_global.def \
 	  $(FLOW_OUT)/logs/floorplan_bad.def $(FLOW_OUT)/logs/floorplan_bad_global.def
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/logs/floorplan_bad.def --lefs "$(PLATFORM_LEFS)" --flow flow \
-	  --level $(LEVEL) --pin-plan $(FLOW_OUT)/reports/pin_plan.csv --global-place $(FLOW_OUT)/logs/floorplan_bad_global.def \
+	  --level $(PLAN_LEVEL) --pin-plan $(FLOW_OUT)/reports/pin_plan.csv --global-place $(FLOW_OUT)/logs/floorplan_bad_global.def \
 	  > $(FLOW_OUT)/logs/check_floorplan_bad.log; test $$? -eq 1
 	@for message in $(CHECK_BAD8_MESSAGES); do \
 	  grep -q "$$message" $(FLOW_OUT)/logs/check_floorplan_bad.log || { echo "check_floorplan missed: $$message"; exit 1; }; \
@@ -117,6 +122,46 @@ early-place: $(FLOW_OUT)/place.odb
 # Setup, hold, limits and trees on extracted wires, as sign-off measures them.
 signoff-quick: $(FLOW_OUT)/final.gds
 	signoff run signoff/$(LEVEL).toml -j $(TOOL_THREADS) --only slack,electrical,clocks --out build/signoff/$(LEVEL)-quick
+
+# HOLD BUFFER CENSUS
+# The hold buffers of the final netlist by class, and the scan links that carry them. The second
+# layout is held to its own targets. The census must fail on a corrupted copy of the netlist, on
+# one without hold buffers and on a missed limit, each with its own message.
+HOLD_LIMITS = $(if $(filter hron_mmu8_layout2,$(LEVEL)),--max-total 3500 --max-scan 1000)
+HOLD_CENSUS = python3 scripts/hold_census.py --lef "$(PLATFORM_LEFS)"
+HOLD_CENSUS_BAD := "unparsed statement at line .*: supply1 VDD" "port rc_ready has no input or output declaration" \
+  "the clock of .* does not lead back to clk or hclk" "hold buffer .* cannot be traced back: nothing drives census_open" \
+  "^hold_census: FAIL .* faults in"
+.PHONY: hold-census
+hold-census: $(FLOW_OUT)/final.odb
+	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	$(HOLD_CENSUS) $(FLOW_OUT)/final.v --json $(FLOW_OUT)/reports/hold_census.json $(HOLD_LIMITS)
+	python3 tests/cases/hold_census_bad.py $(FLOW_OUT)/final.v $(FLOW_OUT)/logs
+	! $(HOLD_CENSUS) $(FLOW_OUT)/logs/hold_census_bad.v > $(FLOW_OUT)/logs/hold_census_bad.log
+	@for message in $(HOLD_CENSUS_BAD); do \
+	  grep -q "$$message" $(FLOW_OUT)/logs/hold_census_bad.log || { echo "hold_census missed: $$message"; exit 1; }; \
+	done
+	! $(HOLD_CENSUS) $(FLOW_OUT)/logs/hold_census_no_hold.v > $(FLOW_OUT)/logs/hold_census_no_hold.log
+	grep -q "^hold_census: FAULT the netlist has no hold buffers" $(FLOW_OUT)/logs/hold_census_no_hold.log
+	! $(HOLD_CENSUS) $(FLOW_OUT)/final.v --max-total 0 --max-scan 0 > $(FLOW_OUT)/logs/hold_census_limits.log
+	grep -q "^hold_census: FAIL .* over --max-total 0" $(FLOW_OUT)/logs/hold_census_limits.log
+	rm $(FLOW_OUT)/logs/hold_census_bad.v $(FLOW_OUT)/logs/hold_census_no_hold.v
+	@echo "hold_census fails on the bad netlists and on missed limits, as it must"
+
+# HOLD GAP
+# The hold slack of every endpoint of a routed layout at FF, in each mode, as the placement
+# estimate, the flow's extraction and sign-off's parasitics give it; GAP_SPEF names the latter,
+# from a sign-off run of the same layout. The margins in flow/settings come from this table.
+GAP_SPEF ?= build/signoff/$(LEVEL)/parasitics/FF.spef
+.PHONY: hold-gap
+hold-gap: $(FLOW_OUT)/final.odb
+	@mkdir -p $(FLOW_OUT)/gap
+	for mode in $(FLOW_MODES); do \
+	  $(LAYOUT_ENV) FLOW_MODES=$$mode FLOW_CORNERS=fast FLOW_BUILD=$(FLOW_OUT)/gap GAP_DB=$(FLOW_OUT)/final.odb \
+	    GAP_SPEF=$(GAP_SPEF) GAP_OUT=$(FLOW_OUT)/gap/$$mode.csv $(LAYOUT) -exit flow/hold_gap.tcl \
+	    > $(FLOW_OUT)/gap/$$mode.log 2>&1 || { tail -20 $(FLOW_OUT)/gap/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/hold_gap.py $(foreach mode,$(FLOW_MODES),$(mode)=$(FLOW_OUT)/gap/$(mode).csv) | tee $(FLOW_OUT)/reports/hold_gap.txt
 
 # SCAN SHIFT
 # Every chain of the final netlist flushed in shift mode; the bad case bypasses one flop.

@@ -14,7 +14,7 @@ global_route -congestion_report_file $build/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design_on_case_ports 15
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

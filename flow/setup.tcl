@@ -6,6 +6,19 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
 source tools/hooks/layout.tcl
 
+# LEVEL SETTINGS
+# Defaults of every level; a level may change them in flow/settings/LEVEL.tcl and its hold
+# margins in flow/settings/LEVEL_hold.tcl. plan_level names the level whose outline, macros,
+# regions and pins a layout takes.
+set plan_level $level
+set scan_order location
+set cts_hold_margin 15
+set route_hold_margin 15
+set eco_hold_margin 10
+foreach settings [list flow/settings/$level.tcl flow/settings/${level}_hold.tcl] {
+  if {[file exists $settings]} { source $settings }
+}
+
 # LIBRARIES
 # Setup is repaired at SS and hold at FF; the SRAMs have one typical view, used in both. The
 # hand-off views load one corner a session.
