@@ -40,11 +40,11 @@ early: $(FLOW_OUT)/placed.def
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL)-function
 
-# The whole sign-off of a clean rebuild of both levels and of the ECO on the eight-thread one,
-# then the checks that the command does not make. The two layouts are built side by side, each
-# on its own pinned thread count, the ECO is made on the rebuilt release database, and the three
-# are signed off one after the other. The own scripts run even when the command fails, and the
-# target fails if any did.
+# The whole sign-off of a clean rebuild of both levels, of the ECO on the eight-thread one and of
+# its second layout, then the checks that the command does not make. The two levels are laid out
+# side by side, each on its own pinned thread count; then the ECO is made on the rebuilt release
+# database beside the second layout, and the four are signed off one after the other. The own
+# scripts run even when the command fails, and the target fails if any did.
 .PHONY: signoff-level
 signoff:
 	status=0; \
@@ -52,11 +52,14 @@ signoff:
 	$(MAKE) gds LEVEL=hron_mmu8 > $(BUILD)/layout_hron_mmu8.log 2>&1 & layout=$$!; \
 	$(MAKE) gds LEVEL=hron_mmu || status=1; \
 	wait $$layout || { status=1; tail -20 $(BUILD)/layout_hron_mmu8.log; }; \
+	$(MAKE) gds LEVEL=$(LAYOUT2_LEVEL) > $(BUILD)/layout_$(LAYOUT2_LEVEL).log 2>&1 & layout2=$$!; \
 	$(MAKE) eco1 > $(BUILD)/layout_$(ECO_LEVEL).log 2>&1 || { status=1; tail -20 $(BUILD)/layout_$(ECO_LEVEL).log; }; \
+	wait $$layout2 || { status=1; tail -20 $(BUILD)/layout_$(LAYOUT2_LEVEL).log; }; \
 	for level in $(LEVELS); do \
 	  $(MAKE) signoff-level LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-layout2 || status=1; \
 	exit $$status
 
 # The eight-thread level is signed off on six jobs, to stay within the machine's memory.
