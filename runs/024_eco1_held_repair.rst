@@ -55,7 +55,7 @@ Router violations           0                0
 
 The own checks passed on this database: the scan flush of all 16 chains, the floorplan check
 against the release's plan and pin plan, equivalence of the final netlist with the patched
-RTL (eqcheck: equivalent, exit 0), the four-state reset check of the patched RTL, the pin
+RTL (the equivalence checker: equivalent, exit 0), the four-state reset check of the patched RTL, the pin
 comparison with release 1.1 (924 pins equal, and a pin moved by one track is seen), and the
 read-back of the hand-off views at every corner. Power, DRC, LVS, the bench and the
 gate-level simulations were not run here; they belong to the whole sign-off.
