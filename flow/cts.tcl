@@ -5,6 +5,7 @@ read_flow_sdc
 set_flow_rc
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*DFF* *SDFL* *ICG* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+free_hold_cells
 
 # MACRO CLOCK PINS
 # The SRAMs' clock pins leave the net before the tree is built, or the builder gives them a

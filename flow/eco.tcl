@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_flow_rc
 set_dont_use {*DFF* *SDFL* *ICG* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+free_hold_cells
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # SCAN ENABLE TREE

@@ -161,7 +161,11 @@ hold-gap: $(FLOW_OUT)/final.odb
 	    GAP_SPEF=$(GAP_SPEF) GAP_OUT=$(FLOW_OUT)/gap/$$mode.csv $(LAYOUT) -exit flow/hold_gap.tcl \
 	    > $(FLOW_OUT)/gap/$$mode.log 2>&1 || { tail -20 $(FLOW_OUT)/gap/$$mode.log; exit 1; }; \
 	done
-	python3 scripts/hold_gap.py $(foreach mode,$(FLOW_MODES),$(mode)=$(FLOW_OUT)/gap/$(mode).csv) | tee $(FLOW_OUT)/reports/hold_gap.txt
+	set -o pipefail; python3 scripts/hold_gap.py $(foreach mode,$(FLOW_MODES),$(mode)=$(FLOW_OUT)/gap/$(mode).csv) \
+	  | tee $(FLOW_OUT)/reports/hold_gap.txt
+	! python3 scripts/hold_gap.py func=tests/cases/hold_gap_bad.csv > $(FLOW_OUT)/gap/bad.log
+	grep -q "^hold_gap: FAIL .* is no table of the four slacks" $(FLOW_OUT)/gap/bad.log
+	@echo "hold_gap fails on a table without the global-route column, as it must"
 
 # SCAN SHIFT
 # Every chain of the final netlist flushed in shift mode; the bad case bypasses one flop.

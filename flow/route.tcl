@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_flow_rc
 set_dont_use {*DFF* *SDFL* *ICG* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+free_hold_cells
 
 # GLOBAL ROUTE
 # Signals and clocks on M2 to M7; M8 and M9 carry only the supply mesh.

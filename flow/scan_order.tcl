@@ -206,6 +206,7 @@ proc scan_order_by_leaves {chains first_stage_pattern report_file} {
       lappend dead $net
     }
   }
+  set old_latch_names [lmap inst $old_latches {$inst getName}]
   foreach inst $old_latches {
     foreach pin {CLK Q} {
       set net [[$inst findITerm $pin] getNet]
@@ -224,33 +225,19 @@ proc scan_order_by_leaves {chains first_stage_pattern report_file} {
 
   # New order: hclk flops, then clk flops, each by leaf
   set hclk_order [scan_walk_leaves [scan_leaf_order [dict get $flops hclk]] 0 0]
-  lassign [[lindex $hclk_order end] getLocation] hx hy
   set clk_order [scan_walk_leaves [scan_leaf_order [dict get $flops clk]] 0 0]
   set total [expr {[llength $hclk_order] + [llength $clk_order]}]
 
-  # The hclk part heads the chain whose share of the clk order lies nearest the hclk flops.
-  set hclk_chain 0
-  set best 1e18
-  set start 0
-  for {set i 0} {$i < $chains} {incr i} {
-    set size [expr {($i + 1) * $total / $chains - $i * $total / $chains}]
-    set part [lrange $clk_order $start [expr {$start + $size - 1}]]
-    set mx 0.0
-    set my 0.0
-    foreach inst $part {
-      lassign [$inst getLocation] x y
-      set mx [expr {$mx + $x}]
-      set my [expr {$my + $y}]
-    }
-    set distance [expr {abs($mx / [llength $part] - $hx) + abs($my / [llength $part] - $hy)}]
-    if {$distance < $best} { set best $distance; set hclk_chain $i }
-    incr start $size
+  # The hclk part heads the chain that held it before, as the scan description of the release has it.
+  if {[llength $old_latch_names] != 1 || ![regexp {^scan_lockup_(\d+)$} [lindex $old_latch_names 0] -> hclk_chain]} {
+    error "scan_order: expected one lockup latch, found [llength $old_latch_names]"
   }
 
   set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
   set start 0
   set report [open $report_file w]
   set links 0
+  set same 0
   for {set i 0} {$i < $chains} {incr i} {
     set size [expr {($i + 1) * $total / $chains - $i * $total / $chains}]
     set head {}
@@ -291,21 +278,17 @@ proc scan_order_by_leaves {chains first_stage_pattern report_file} {
       set previous [scan_output_net $block $inst]
       incr position
     }
+    for {set k 1} {$k < [llength $elements]} {incr k} {
+      incr links
+      if {[scan_element_clock [lindex $elements $k]] eq [scan_element_clock [lindex $elements [expr {$k - 1}]]]} { incr same }
+    }
     set tail [lindex $tails $i]
     $tail connect $previous
-    incr links [expr {[llength $elements] - 1}]
     puts $report "chain $i [llength $elements] [llength $head]"
     puts "scan chain $i: [llength $elements] flops, [llength $head] of them on hclk"
   }
   close $report
 
-  # Links that stay on one leaf
-  set same 0
-  foreach order [list $hclk_order $clk_order] {
-    for {set k 1} {$k < [llength $order]} {incr k} {
-      if {[scan_element_clock [lindex $order $k]] eq [scan_element_clock [lindex $order [expr {$k - 1}]]]} { incr same }
-    }
-  }
   puts "scan_order: $total flops on $chains chains, hclk part on chain $hclk_chain, $removed cells of the old links removed"
-  puts "scan_order: $same of the flop-to-flop links in leaf order stay on one leaf"
+  puts "scan_order: $same of the $links flop-to-flop links stay on one leaf"
 }

@@ -15,8 +15,17 @@ set scan_order location
 set cts_hold_margin 15
 set route_hold_margin 15
 set eco_hold_margin 10
+set hold_cells {}
 foreach settings [list flow/settings/$level.tcl flow/settings/${level}_hold.tcl] {
   if {[file exists $settings]} { source $settings }
+}
+
+# Delay cells that a level's settings free for the repairs behind the tree, where the stages
+# otherwise bar every weak cell.
+proc free_hold_cells {} {
+  if {[llength $::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
 }
 
 # LIBRARIES

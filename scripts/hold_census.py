@@ -582,6 +582,14 @@ class Census:
             entry["count"] += 1
             entry["area_um2"] += self.area(name)
         hold_area = sum(entry["area_um2"] for entry in masters.values())
+
+        # Delay cells that the repairs sized or inserted under other names, such as port buffers
+        # sized down for hold; they are not hold buffers but are reported beside them.
+        delay_cells = {}
+        for name, (master, _) in netlist.cells.items():
+            if master.startswith("HB") and name not in self.holds:
+                prefix = re.sub(r"\d+$", "", name) or name
+                delay_cells[prefix] = delay_cells.get(prefix, 0) + 1
         return {
             "cells": len(counted),
             "cell_area_um2": round(cell_area, 2),
@@ -599,6 +607,7 @@ class Census:
             "crossing": dict(self.directions, also_on_same_clock_paths=self.crossing_mixed),
             "rest_reaching": self.rest_ends,
             "scan_links": self.link_figures(),
+            "other_delay_cells": dict(sorted(delay_cells.items())),
         }
 
 
@@ -632,6 +641,10 @@ def print_report(figures):
         figures["scan_flops"]))
     for key, count in sorted(figures["fit_two_classes"].items()):
         print("hold_census: %d buffers fit %s, counted in the first" % (count, key))
+    other = figures["other_delay_cells"]
+    if other:
+        print("hold_census: %d delay cells under other names (%s)" % (
+            sum(other.values()), ", ".join("%s %d" % (key, count) for key, count in other.items() if count > 1) or "single"))
     rows = []
     for key, title in LINK_TITLES:
         entry = figures["scan_links"][key]

@@ -7,3 +7,8 @@
 set cts_hold_margin 5
 set route_hold_margin 5
 set eco_hold_margin 8
+
+# HOLD CELLS
+# The HB delay cells give a hold path more delay for their area than BUFx2 and BUFx4, which
+# release 1.1 strings three or four deep behind each input port (run 033).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -19,13 +19,13 @@ def replace_once(text, pattern, replacement, what):
 # first hold buffer fed from a net that nothing drives, and the first scan flop clocked from one.
 bad = replace_once(text, r"^( wire \S+;\n)", r" supply1 VDD;\n\1", "a wire declaration")
 bad = replace_once(bad, r"^ input rc_ready;\n", "", "port rc_ready")
-bad = replace_once(bad, r"^( BUFx\d_ASAP7_75t_R hold\d+ \(\.A\()[^)]+\)", r"\1census_open)", "a hold buffer")
+bad = replace_once(bad, r"^( (?:BUFx\d|HB\dxp67)_ASAP7_75t_R hold\d+ \(\.A\()[^)]+\)", r"\1census_open)", "a hold buffer")
 bad = replace_once(bad, r"^( SDFHx\d_ASAP7_75t_\w+ \S+\s+\(\.CLK\()[^)]+\)", r"\1census_no_clock)", "a scan flop")
 open(os.path.join(folder, "hold_census_bad.v"), "w").write(bad)
 
 # NO HOLD BUFFERS
 # The same netlist with every hold buffer renamed, as a layout written before hold repair.
-renamed, count = re.subn(r"^( BUFx\d+_ASAP7_75t_R (?:eco\d+_)?)hold(\d+) ", r"\1buffer\2 ", text, flags=re.M)
+renamed, count = re.subn(r"^( (?:BUFx\d+|HB\dxp67)_ASAP7_75t_R (?:eco\d+_)?)hold(\d+) ", r"\1buffer\2 ", text, flags=re.M)
 if count == 0:
     sys.exit("hold_census_bad: no hold buffers in %s" % source)
 open(os.path.join(folder, "hold_census_no_hold.v"), "w").write(renamed)
