@@ -436,3 +436,77 @@ database at SS and FF with estimated wires.
      - bench ``+test=control`` checks ``rst_n`` alone in mid-traffic with CONTROL kept, and
        CONTROL written with 1 and with 0 while ``rst_n`` is low, with requests offered in the
        first cycle after it (record 029)
+
+Second layout review
+--------------------
+
+The plan's section on the second layout of ``hron_mmu8`` was reviewed against the
+requirements and the reports of release 1.1 by a reviewer who wrote none of it. The reviewer
+worked the cases on the first layout (run 033): a chain through the lockup latch, a chain that
+leaves a leaf, balance and the scan pins' wires, shift hold at FF inside a leaf, functional
+hold at the new margins, and port skew. No fault was found in the latch (``DLLx1`` open while
+``hclk`` is low, +26.2 ps hold into it at FF in shift), in balance (1,379 or 1,380 flops),
+in the scan pins' wires (up to 250.6 um, +128.3 ps at SS, slew within its limit), in shift
+hold inside a leaf (the worst hold of the layout, +10.33 ps) or in port skew (17.4 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - L1
+     - The plan expected about 800 buffers after input ports and under 3,000 in all. Run 033
+       gave 1,556 and 3,427, 73 under the target of 3,500: the lower margins removed no
+       buffer outside the scan links.
+     - medium
+     - The input budgets count from the register nearest the mean arrival, about 150 ps at
+       FF, and the edge port registers arrive 25 to 30 ps later, so each input needs about
+       40 ps whatever the margin (run 033). The repairs behind the tree may now use the HB
+       delay cells. The plan gives the measured counts.
+     - census of run 034 (2,385 in all, 1,183 after input ports)
+   * - L2
+     - The tree-stage margin of 5 ps was taken from all near-critical endpoints, 92% of them
+       ``SI`` pins. For the 963 ``D`` pins the 99% gap is 10.15 ps, and 200 of them exceed 5
+       ps (``u_snoop.port_line[32]/D``: 17.10 ps). The global-route estimate was not measured.
+     - medium
+     - The gap is now given by endpoint class and with a global-route column (record 032).
+       The margin stays at 5 ps, and the plan says that the routed repair, at 8 ps on
+       extracted wires, mends the ``D`` pins beyond it.
+     - ``make hold-gap``; sign-off hold of run 034 and of the clean rebuild
+   * - L3
+     - The ``hclk`` part moved from chain 13 to chain 14, against the integration notes, and
+       the script measured each chain's share with the ``hclk`` flops left in, so the last
+       share was 1,153 flops long.
+     - medium
+     - The ``hclk`` part stays on the chain that held it before, found by its lockup latch,
+       and the choice by distance is gone. The integration notes say that the flop order
+       of the second layout is new and comes with its scan description.
+     - ``scan_order`` log and ``reports/scan_chains.txt`` of run 034 (chain 13, 227 ``hclk``
+       flops); scan shift of all 16 chains
+   * - L4
+     - The ECO stage moves a chain's last flop to a neighbouring chain. In this layout chain 5
+       ends at (101.5, 4.3) um and chain 6 at (16.3, 123.9) um, so that move would make a
+       205 um link across two top branches.
+     - low
+     - No ECO is planned on this layout. The plan says that an ECO here must move the last
+       flop of chain i to the head of chain i + 1.
+     - none; listed in the plan
+   * - L5
+     - The plan's link counts (21,328 of 22,055 on one leaf) came from the leaf sequences and
+       not from the built chains, and the architecture's counts of release 1.1 differ from
+       the census's.
+     - low
+     - The script counts the links of the chains that it builds, and the plan and records
+       quote the census.
+     - census of runs 033 and 034
+   * - L6
+     - The routed margin of 8 ps stands 0.26 ps above the largest extraction gap of release
+       1.1 (7.74 ps, at SRAM address pins of TLB way 1).
+     - low
+     - Kept. The gap is measured again on the second layout's own sign-off parasitics before
+       release.
+     - ``make hold-gap LEVEL=hron_mmu8_layout2`` on the clean rebuild

@@ -640,3 +640,154 @@ short run, so the grid is kept and run 019 measured it. The bumps follow the 28 
 checkerboard, fitted to the die without coming closer than 28 um (9 by 5 at 28.8 by 32.6
 um). The worst static drop in run 019 was 1.48% on VDD at thread 0's VSID macro and 1.55%
 on VSS at thread 6's flags macro, against 1.36% and 1.58% at four threads.
+
+Second layout of the eight-thread level
+---------------------------------------
+
+``hron_mmu8_layout2`` lays out release 1.2's function again, as a drop-in for release 1.2:
+the patched copy of the sources (``designs/hron_mmu8_layout2.json``, ``THREADS`` = 8), release
+1.1's outline of 259.308 x 163.08 um, its 33 macro places, regions, 924 pins and bump file.
+Its settings stand in ``flow/settings/hron_mmu8_layout2.tcl`` and
+``flow/settings/hron_mmu8_layout2_hold.tcl``. Every other level takes the defaults in
+``flow/setup.tcl``, so ``hron_mmu``, ``hron_mmu8`` and ``hron_mmu8_eco1`` build as released.
+The aim is area and power. Each of the 32 units on the die pays for every square micron, and
+release 1.1 spends much of its repair on hold buffers that serve only the scan chains.
+
+Hold buffers of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_census.py`` reads a final netlist and sorts the hold buffers (``hold<N>``)
+by what they feed. A buffer that fits two classes counts in the first one listed. On
+release 1.1's routed netlist, as ``make gds LEVEL=hron_mmu8`` rebuilds it (record 032):
+
+====================================================  =======  =========
+Class                                                 Buffers  Area um2
+====================================================  =======  =========
+Scan links (every load an ``SI``, a lockup latch or   7,116    552.6
+``scan_out``)
+After input ports                                     1,553    142.0
+``hclk`` to ``clk`` paths (configuration copy)        474      46.0
+Other ``D`` pins and logic inputs (223 at SRAM pins)  1,263    103.6
+All                                                   10,406   844.2
+====================================================  =======  =========
+
+That is 5.3% of the cell area of 15,921.5 um2. Of the 22,051 flop-to-flop scan links,
+13,828 join flops on different clock leaves, and 6,114 of these carry 7,042 buffers. Only 30
+of the 8,223 links inside one leaf carry any. The chains are stitched by location after
+global placement, before the tree exists, so a chain crosses leaves at random, and the skew
+between two leaves plus 8 ps of uncertainty and 15 ps of margin must be made up in buffers.
+
+Scan order after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are still stitched by location after global placement, so that placement,
+the port buffers and the early repair see the same netlist as in release 1.1. Once the tree
+is built and the macros' clock buffers are hung, ``flow/scan_order.tcl`` takes them apart
+and stitches them again:
+
+- Every scan flop is found by its cell (``SDFH*``), its clock by following ``CLK`` back
+  through buffers and clock gates to ``clk`` or ``hclk``, and its leaf as the net on ``CLK``.
+- The leaves of each clock are ordered depth first through the tree. At every node the
+  branches are taken from west to east by the mean x of the flops below them, so the next
+  leaf shares the deepest branch that it can.
+- Inside a leaf the flops follow a nearest-neighbour path that starts next to the last
+  flop of the leaf before.
+- The ``clk`` order is cut into 16 chains of equal length, to within one flop. The ``hclk``
+  flops head chain 13, which held them in release 1.1 (found by its lockup latch), followed by
+  a new ``DLLx1`` lockup latch on the leaf of the last ``hclk`` flop and then the chain's
+  ``clk`` flops. The latch is transparent while ``hclk`` is low, so it holds the last
+  ``hclk`` bit over the first half period.
+- A synchronizer's first stage never ends a chain, as before.
+- The old links and any buffer that fed only them are removed. The port buffers of
+  ``scan_in`` and ``scan_out`` stay.
+
+21,313 of the 22,055 links then stay on one leaf (run 034). A link between two leaves of one
+branch sees the skew of that branch only. The chains no longer lie in stripes, so the wires
+from the south-edge scan pins to the chain ends reach up to 250 um. They are timed in every
+mode and met their budgets with over 120 ps to spare.
+
+A later functional ECO on this layout must keep the order. The ECO stage of release 1.2
+moves a chain's last flop to a neighbouring chain, which is short only for chains in
+stripes. Here the last flop of chain i belongs at the head of chain i + 1, which follows it in
+leaf order.
+
+Hold margin
+~~~~~~~~~~~
+
+Release 1.1 repairs hold 15 ps beyond the 8 ps uncertainty after the tree and after global
+routing, and 10 ps beyond it on the routed wires. We measured what these margins must cover.
+``flow/hold_gap.tcl`` loads release 1.1's routed database at FF, one mode a session, and
+reads the hold slack of every endpoint four times: with the placement estimate that the
+tree stage repairs on, with the estimate from a new global route, with the flow's own
+extraction that the routed repair uses, and with the parasitics that sign-off extracted from
+the same layout. ``scripts/hold_gap.py`` gives the flow's slack minus sign-off's over the
+endpoints within 30 ps of the limit (``make hold-gap LEVEL=hron_mmu8``, record 032). A
+positive gap means that the flow reads more slack than sign-off. In ps, for ``func``:
+
+==============  =========  ============  ======  ======  ======
+Endpoints       Number     Source        Median  99%     Max
+==============  =========  ============  ======  ======  ======
+All             17,126     placement     0.35    5.34    17.10
+All             17,126     global route  0.39    3.84    12.67
+All             17,126     extraction    0.56    2.51    5.31
+``SI`` pins     15,741     placement     0.32    3.70    8.68
+``D`` pins      963        placement     1.02    10.15   17.10
+``D`` pins      963        global route  0.73    5.88    12.67
+``D`` pins      963        extraction    0.85    4.14    5.31
+SRAM inputs     422        placement     1.28    7.44    8.66
+==============  =========  ============  ======  ======  ======
+
+``shift`` and ``bist`` give the same figures for ``SI`` and ``D`` pins. Their SRAM inputs
+reach 7.74 ps on the extraction, the largest gap of all, and 16.13 ps on the global route.
+
+- Routed repair. The margin must cover the worst endpoint, since nothing follows it, so
+  it is 8 ps, above the largest gap of 7.74 ps. The gap is measured again on the second
+  layout's own database before release.
+- Tree and global-route repair. 5 ps covers 99% of the near-critical endpoints, but most of
+  those are ``SI`` pins, which the new order takes out of the near-critical set. About a fifth
+  of the ``D`` pins and SRAM inputs read more than 5 ps too much slack at placement, and the
+  routed repair mends them with extracted wires (run 034: 128 buffers in its rounds). Covering
+  them at the tree would cost 10 to 17 ps on every near-critical endpoint.
+
+Input ports and hclk-to-clk paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Input ports. Every input has a hold budget of 0 ps from the register whose clock
+  arrival lies nearest the mean over all corners, which is the specification's. At FF that
+  register is clocked at about 150 ps, while the port registers at the west and east edges
+  are clocked 25 to 30 ps later. With 8 ps of uncertainty and up to 7 ps of library hold
+  time, a path from a port needs about 40 ps of delay, whatever the margin, which took three
+  or four BUFx2 and BUFx4 in run 033. Clocking the port registers earlier would spend port
+  skew, whose bound is 41.65 ps, and the setup of the ports' own paths, which include the
+  worst setup path of release 1.1 (``req_ea[50]`` to ``u_pipe.slb_lookup_ea[634]``, +40.8 ps).
+  Instead the repairs behind the tree may use the HB delay cells (``HB1xp67`` to
+  ``HB4xp67``), which the stages otherwise bar with every weak cell. One delay cell, or the
+  port buffer sized down to one, takes the place of the string of buffers.
+- ``hclk`` to ``clk``. ``shift`` runs both clocks from the tester in phase at 10 ns, so a path
+  from an ``hclk`` flop to the ``D`` pin of a ``clk`` flop has a hold check in that mode.
+  The functional modes exclude these paths (asynchronous clock groups). ``SDFH`` has an
+  unconditional hold arc on ``D``, so the check stands even while ``scan_en`` selects ``SI``.
+  The paths are the configuration copy from ``u_cfg_cdc.held_*`` into the ``clk`` side. The
+  repair mends them like any other, with delay cells.
+
+Counts
+~~~~~~
+
+==============================  ===========  =======  =======
+Class                           Release 1.1  Run 033  Run 034
+==============================  ===========  =======  =======
+Scan links                      7,116        81       73
+After input ports               1,553        1,556    1,183
+``hclk`` to ``clk``             474          447      238
+Other                           1,263        1,343    891
+All                             10,406       3,427    2,385
+Hold buffer area (um2)          844.2        294.3    163.6
+Cell area (um2)                 15,921.5     15,378.8 15,253.5
+==============================  ===========  =======  =======
+
+In run 034 the hold repair also sized 411 input port buffers down to ``HB1xp67``. They are
+the port buffers that every input keeps, and the census lists them beside the hold buffers.
+
+The targets of the second layout are at most 3,500 hold buffers in all and at most 1,000 on
+scan links, by the census, and at most 15,500 um2 of cell area. Every other target is
+``hron_mmu8``'s.

@@ -58,16 +58,28 @@ flows() {
 }
 step flows flows
 
-# ECO 1 ON THE ROUTED EIGHT-THREAD DATABASE
+# ECO 1 ON THE ROUTED EIGHT-THREAD DATABASE, BESIDE THE SECOND LAYOUT
+# The second layout's pins are compared with the ECO's once both are built.
 eco() {
   local started=$SECONDS
+  make ci-layout2 > build/ci_layout2.log 2>&1 &
+  local second=$!
   make ci-eco1 > build/ci_eco1.log 2>&1
   local status=$?
   grep -h "^eco_cones\|^functional_eco: .*\(added\|rerouted\|repair\|chains\)\|^eco1 \|^checks: PASS\|PASS\|FAIL\|as it must" build/ci_eco1.log
   echo "eco: $((SECONDS - started)) s"
-  return $status
+  wait $second
+  local layout2=$?
+  echo "--- ci-flow hron_mmu8_layout2"
+  grep -h "^place \|^cts \|^global_route \|^route \|^eco \|^final \|^scan_order\|^hold_census\|PASS\|FAIL\|as it must" build/ci_layout2.log
+  if [ $status -eq 0 ] && [ $layout2 -eq 0 ]; then
+    make layout2-pins >> build/ci_layout2.log 2>&1 || layout2=1
+    grep -h "^pin_table" build/ci_layout2.log
+  fi
+  echo "eco and second layout: $((SECONDS - started)) s"
+  [ $status -eq 0 ] && [ $layout2 -eq 0 ]
 }
-step eco eco
+step eco-and-layout2 eco
 
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${names[*]}"
