@@ -255,7 +255,7 @@ read_views = set -o pipefail; status=0; \
 views-check:
 	@rm -rf $(VIEWS_CHECK)
 	@mkdir -p $(VIEWS_CHECK)
-	@($(call read_views,$(VIEWS),$(VIEWS_CHECK))) | tee $(VIEWS_CHECK)/summary.log
+	@set -o pipefail; ($(call read_views,$(VIEWS),$(VIEWS_CHECK))) | tee $(VIEWS_CHECK)/summary.log
 
 # The bad views: an abstract 1.47 um short with three signal pins (one moved, one on another
 # layer, clk turned to an output) and VDD alone, on M8 under an obstruction; a functional SDC

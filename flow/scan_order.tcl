@@ -107,8 +107,8 @@ proc scan_walk_leaves {leaves x y} {
   return $order
 }
 
-# A net left without loads once its scan input is taken away goes, with the buffers that fed only
-# it; the port buffers and the flops' own outputs stay.
+# A net left without loads once its scan input is taken away goes, with the buffers and inverters
+# that fed only it; the port buffers and the flops' own outputs stay.
 proc scan_drop_dead_net {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} { return }
@@ -120,7 +120,7 @@ proc scan_drop_dead_net {net} {
     if {$driver eq ""} { odb::dbNet_destroy $net; return }
     set inst [$driver getInst]
     if {[string match input* [$inst getName]]} { return }
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       odb::dbNet_destroy $net
       return
     }
