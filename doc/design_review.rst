@@ -467,7 +467,7 @@ hold inside a leaf (the worst hold of the layout, +10.33 ps) or in port skew (17
        FF, and the edge port registers arrive 25 to 30 ps later, so each input needs about
        40 ps whatever the margin (run 033). The repairs behind the tree may now use the HB
        delay cells. The plan gives the measured counts.
-     - census of run 034 (2,385 in all, 1,183 after input ports)
+     - census of run 034 (2,154 in all, 1,048 after input ports)
    * - L2
      - The tree-stage margin of 5 ps was taken from all near-critical endpoints, 92% of them
        ``SI`` pins. For the 963 ``D`` pins the 99% gap is 10.15 ps, and 200 of them exceed 5

@@ -745,9 +745,10 @@ reach 7.74 ps on the extraction, the largest gap of all, and 16.13 ps on the glo
   layout's own database before release.
 - Tree and global-route repair. 5 ps covers 99% of the near-critical endpoints, but most of
   those are ``SI`` pins, which the new order takes out of the near-critical set. About a fifth
-  of the ``D`` pins and SRAM inputs read more than 5 ps too much slack at placement, and the
-  routed repair mends them with extracted wires (run 034: 128 buffers in its rounds). Covering
-  them at the tree would cost 10 to 17 ps on every near-critical endpoint.
+  of the ``D`` pins and SRAM inputs read more than 5 ps too much slack at placement. The
+  repair after global routing and the routed repair, on better estimates, mend them (run 034:
+  747 buffers after global routing, none needed on the routed wires). Covering them at the
+  tree would cost 10 to 17 ps on every near-critical endpoint.
 
 Input ports and hclk-to-clk paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -776,17 +777,19 @@ Counts
 ==============================  ===========  =======  =======
 Class                           Release 1.1  Run 033  Run 034
 ==============================  ===========  =======  =======
-Scan links                      7,116        81       73
-After input ports               1,553        1,556    1,183
-``hclk`` to ``clk``             474          447      238
-Other                           1,263        1,343    891
-All                             10,406       3,427    2,385
-Hold buffer area (um2)          844.2        294.3    163.6
-Cell area (um2)                 15,921.5     15,378.8 15,253.5
+Scan links                      7,116        81       26
+After input ports               1,553        1,556    1,048
+``hclk`` to ``clk``             474          447      195
+Other                           1,263        1,343    885
+All                             10,406       3,427    2,154
+Hold buffer area (um2)          844.2        294.3    150.0
+Cell area (um2)                 15,921.5     15,378.8 15,248.6
 ==============================  ===========  =======  =======
 
 In run 034 the hold repair also sized 411 input port buffers down to ``HB1xp67``. They are
 the port buffers that every input keeps, and the census lists them beside the hold buffers.
+Only one of the 741 flop-to-flop links between leaves carries a hold buffer; the other 25
+on scan links follow the ``scan_in`` ports or the lockup latch.
 
 The targets of the second layout are at most 3,500 hold buffers in all and at most 1,000 on
 scan links, by the census, and at most 15,500 um2 of cell area. Every other target is
