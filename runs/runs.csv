@@ -72,3 +72,16 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 029_eco1_bench_and_signoff,signoff,40.7,0.0,10.4,0,0,98458,,70.5
 030_release_1_2_rerun,signoff,40.7,0.0,10.4,0,0,98458,,70.5
 031_ci_5300c40,ci,,,,,,,,
+032_hold_census_and_gap,analysis,,,,,,,,
+033_layout2_leaf_order,place,31.0,0.0,-5.9,,,86836,27881,67.4
+033_layout2_leaf_order,cts,11.1,0.0,6.5,,,90328,28324,68.4
+033_layout2_leaf_order,global_route,26.5,0.0,8.1,0,,90957,28393,68.6
+033_layout2_leaf_order,route,45.2,0.0,6.9,0,0,90957,28393,68.6
+033_layout2_leaf_order,eco,45.2,0.0,10.5,0,0,91127,28406,68.6
+033_layout2_leaf_order_signoff,eco,55.8,0.0,10.3,0,0,91094,28406,
+034_layout2_delay_cells,place,31.0,0.0,-5.9,,,86836,27881,67.4
+034_layout2_delay_cells,cts,21.8,0.0,7.5,,,89164,28231,68.2
+034_layout2_delay_cells,global_route,28.3,0.0,8.8,0,,89916,28275,68.3
+034_layout2_delay_cells,route,31.1,0.0,8.4,0,0,89916,28275,68.3
+034_layout2_delay_cells,eco,31.1,0.0,8.4,0,0,89935,28276,68.3
+034_layout2_delay_cells_signoff,eco,43.1,0.0,8.3,0,0,89902,28276,
