@@ -264,13 +264,14 @@ Offset  Name                   Type  Reset         Fields
 
 A write to TABLE_BASE_LO, TABLE_BASE_HI, TABLE_SIZE, PARTITION or CONTROL
 starts a copy of all five values to the ``clk`` side and sets
-CONFIG_STATUS.pending. A write during a copy starts another copy once the
-first ends. The ``clk`` side takes the values of one copy together, and a
-request accepted after CONFIG_STATUS.pending has been read back as zero uses
-them. Requests in flight during a copy may use the old or the new values.
-Inhibit is applied when the response register loads, later than the table
-values, so a request in flight during a copy that changes both may return a
-translation made with the old table and the new I bit.
+CONFIG_STATUS.pending. Only these writes set it. A write during a copy starts
+another copy once the first ends, and pending clears when a copy that holds
+the last write has completed. The ``clk`` side takes the values of one copy
+together, and a request accepted after CONFIG_STATUS.pending has been read
+back as zero uses them. Requests in flight during a copy may use the old or
+the new values. Inhibit is applied when the response register loads, later
+than the table values, so a request in flight during a copy that changes both
+may return a translation made with the old table and the new I bit.
 
 CONTROL exists at the level ``hron_mmu8`` from release 1.2 on. At ``hron_mmu``,
 and at ``hron_mmu8`` of release 1.1, offset 0x01C is unmapped: it reads zero
@@ -553,6 +554,18 @@ write while ``rst_n`` is low completes on ``hclk`` and may clear
 CONFIG_STATUS.pending before the ``clk`` side has taken the value. The value
 reaches the ``clk`` side with the start-up copy, still before ``req_ready``
 rises.
+
+The start-up copy leaves CONFIG_STATUS.pending as it is, because only register
+writes set it. With no write outstanding, pending reads 0 while ``rst_n`` is
+low and through the whole start-up.
+
+A write that ends shortly before ``rst_n`` rises can still be crossing when it
+does, so that pending still reads 1 after the rise. Its value then reaches the
+``clk`` side with that copy or a later one, still before ``req_ready`` rises,
+so the first request accepted after ``rst_n`` sees it. A write made after
+``rst_n`` has ended, while the start-up copy is still crossing, is copied once
+the start-up copy ends, as any write during a copy is. Requests accepted after
+pending has then been read back as zero use its value.
 
 The slave's registers leave reset two or three ``hclk`` edges after
 ``hresetn`` rises, because of the reset synchronizer. An access whose address

@@ -158,3 +158,30 @@ what = "unread_input"
 names = ["snp_addr[0]", "snp_addr[1]", "snp_addr[2]", "snp_addr[3]", "snp_addr[4]", "snp_addr[5]", "snp_addr[6]"]
 reason = "a snoop names a 128-byte line, so the byte offset is ignored"
 
+# FAULTS
+# The fault patches apply to the patched copy under build/, not to the frozen sources, so each
+# one is planted by its build step on a copy made afresh.
+[[fault]]
+name = "inhibit_ignored"
+build = "rm -f build/hron_mmu8_eco1/src/applied && make eco-source && patch -d build/hron_mmu8_eco1/src -p1 --fuzz=0 < tests/faults/inhibit_ignored.patch"
+fails = "bench:run/test=control*"
+
+[[fault]]
+name = "control_write_no_copy"
+build = "rm -f build/hron_mmu8_eco1/src/applied && make eco-source && patch -d build/hron_mmu8_eco1/src -p1 --fuzz=0 < tests/faults/control_write_no_copy.patch"
+fails = "bench:run/test=control*"
+
+[[fault]]
+name = "startup_copy_without_inhibit"
+build = "rm -f build/hron_mmu8_eco1/src/applied && make eco-source && patch -d build/hron_mmu8_eco1/src -p1 --fuzz=0 < tests/faults/startup_copy_without_inhibit.patch"
+fails = "bench:run/test=control*"
+
+[[fault]]
+name = "startup_copy_sets_pending"
+build = "rm -f build/hron_mmu8_eco1/src/applied && make eco-source && patch -d build/hron_mmu8_eco1/src -p1 --fuzz=0 < tests/faults/startup_copy_sets_pending.patch"
+fails = "bench:run/test=control*"
+
+[[fault]]
+name = "write_lost_behind_startup_copy"
+build = "rm -f build/hron_mmu8_eco1/src/applied && make eco-source && patch -d build/hron_mmu8_eco1/src -p1 --fuzz=0 < tests/faults/write_lost_behind_startup_copy.patch"
+fails = "bench:run/test=control*"
