@@ -9,9 +9,10 @@ ordering rules are specified in the Hron-MMU interface note. These notes give wh
 parent needs to place, power, clock and test the block, and the rules that its neighbours
 must keep.
 
-Both levels are signed off as release 1.1 (``hron_mmu`` unchanged since release 1.0), and
-release 1.2 of ``hron_mmu8`` adds one register. What is closed and open is kept in the status
-of the Hron-MMU README. Every figure below names the layout run that it comes from.
+Both levels are signed off as release 1.1 (``hron_mmu`` unchanged since release 1.0),
+release 1.2 of ``hron_mmu8`` adds one register, and release 1.3 is a second layout of release
+1.2 with the same pins and function. What is closed and open is kept in the status of the
+Hron-MMU README. Every figure below names the layout run that it comes from.
 
 Normal operation
 ----------------
@@ -412,6 +413,30 @@ wiring stand as they were, and the new cells sit in free sites.
 - ``make views LEVEL=hron_mmu8_eco1`` writes the views of release 1.2 into
   ``build/hron_mmu8_eco1/views``. They were read back with no fault at any corner, and the
   924 pins of the routed layout equal those of release 1.1, shape for shape (record 024).
+
+Release 1.3 of the eight-thread level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 (``hron_mmu8_layout2``) replaces release 1.2 with the same function, ports, pin
+places and order, outline of 259.308 by 163.08 um, supply pins and bump plan. It is a second
+layout of release 1.2's RTL, made to recover area and power (Hron-MMU plan, Second layout of
+the eight-thread level). A parent changes only the views.
+
+- The scan chains are stitched again once the clock tree is built, so each chain walks the
+  flops of one clock leaf after another. There are still 16 chains of 1,379 or 1,380 flops
+  between the same ``scan_in[i]`` and ``scan_out[i]`` pins, and chain 13 still starts with the
+  ``hclk`` flops and ``scan_lockup_13``, but the order of the flops on every chain is new.
+  The tester must take the order and inversions from the scan description of the release
+  1.3 views; those of releases 1.1 and 1.2 no longer hold.
+- Hold is repaired with HB delay cells and to margins derived from sign-off's extraction,
+  so the block holds 2,154 hold buffers where release 1.2 holds 10,407, and about 8,500
+  fewer cells. Power, timing models and parasitics differ, and a parent timed with the views
+  of release 1.2 must be timed again with those of release 1.3. The figures are in the
+  README's table of results.
+- ``make views LEVEL=hron_mmu8_layout2`` writes the views into
+  ``build/hron_mmu8_layout2/views``. They were read back with no fault at every corner, and
+  the 924 pins of the routed layout equal those of release 1.2, shape for shape (``make
+  layout2-pins``, record 034).
 
 What these notes rest on
 ------------------------

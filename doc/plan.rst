@@ -774,17 +774,17 @@ Input ports and hclk-to-clk paths
 Counts
 ~~~~~~
 
-==============================  ===========  =======  =======
-Class                           Release 1.1  Run 033  Run 034
-==============================  ===========  =======  =======
-Scan links                      7,116        81       26
-After input ports               1,553        1,556    1,048
-``hclk`` to ``clk``             474          447      195
-Other                           1,263        1,343    885
-All                             10,406       3,427    2,154
-Hold buffer area (um2)          844.2        294.3    150.0
-Cell area (um2)                 15,921.5     15,378.8 15,248.6
-==============================  ===========  =======  =======
+======================  ===========  ========  ========
+Class                   Release 1.1  Run 033   Run 034
+======================  ===========  ========  ========
+Scan links              7,116        81        26
+After input ports       1,553        1,556     1,048
+``hclk`` to ``clk``     474          447       195
+Other                   1,263        1,343     885
+All                     10,406       3,427     2,154
+Hold buffer area (um2)  844.2        294.3     150.0
+Cell area (um2)         15,921.5     15,378.8  15,248.6
+======================  ===========  ========  ========
 
 In run 034 the hold repair also sized 411 input port buffers down to ``HB1xp67``. They are
 the port buffers that every input keeps, and the census lists them beside the hold buffers.
