@@ -86,5 +86,5 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 034_layout2_delay_cells,eco,31.1,0.0,8.4,0,0,89935,28276,68.3
 034_layout2_delay_cells_signoff,eco,43.1,0.0,8.3,0,0,89902,28276,
 035_control_bench_faults,function,,,,,,,,
-036_clean_signoff_four_layout2,signoff,43.1,0.0,8.3,0,0,89902,15248.6,68.8
+036_clean_signoff_four_layout2,signoff,43.1,0.0,8.3,0,0,89902,28276,68.8
 037_ci_second_layout,ci,,,,,,,,
