@@ -88,3 +88,4 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 035_control_bench_faults,function,,,,,,,,
 036_clean_signoff_four_layout2,signoff,43.1,0.0,8.3,0,0,89902,28276,68.8
 037_ci_second_layout,ci,,,,,,,,
+038_release_1_3,signoff,43.1,0.0,8.3,0,0,89902,28276,68.8
