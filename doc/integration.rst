@@ -18,7 +18,7 @@ Normal operation
 ----------------
 
 After both resets have ended, the unit clears its snoop filter and takes a copy of the
-registers from the ``hclk`` side, which takes about 260 ``clk`` cycles. It then raises
+registers from the ``hclk`` side, which takes at most 300 ``clk`` cycles. It then raises
 ``req_ready`` and ``mgmt_ready`` and returns its 8 snoop credits. From then on:
 
 - The core offers one request per cycle on the west edge. A TLB hit is answered 7 cycles
@@ -218,7 +218,7 @@ held low for at least four edges of its own clock.
 
 - ``rst_n`` alone clears the ``clk`` side. Requests not yet answered get no response, and
   the registers keep their values. After it ends the unit goes through the start-up of
-  about 260 cycles. A request offered in the first cycle after the reset ends is taken when
+  at most 300 cycles. A request offered in the first cycle after the reset ends is taken when
   ``req_ready`` rises and is translated with the copied registers.
 - ``hresetn`` alone returns the registers to their reset values and leaves the ``clk`` side
   running with its current copy. An AHB access in the first two or three ``hclk`` cycles
@@ -306,7 +306,11 @@ Snoop sender
 - The sender records every ordered write whatever its credits, and may merge a write into a
   snoop of the same line that it has not sent yet.
 - It holds 8 credits, sends only while it holds one, and takes exactly one credit pulse back
-  for each snoop, in any order.
+  for each snoop, in any order. A pulse does not say which snoop it credits.
+- A write is complete at the unit once every snoop sent up to and including its own has been
+  credited. The sender knows this when it holds all 8 credits again, or when it has counted
+  as many pulses as it had snoops outstanding after sending its own, while sending no
+  further snoop.
 
 Core and software
 ~~~~~~~~~~~~~~~~~
@@ -316,7 +320,7 @@ Core and software
 - The table base is aligned to the table size.
 - A valid PTE is changed by clearing V, waiting until the write is complete, and then
   writing the new contents. A write to the page table is complete for its writer when
-  every unit has returned the credit of its snoop. An R/C store that was ordered before
+  it is complete at every unit, as the snoop sender above tells. An R/C store that was ordered before
   the clear can still set R or C in the cleared entry, which software must allow for, as
   on other machines with hardware R/C updates.
 - A request is translated with new configuration values once CONFIG_STATUS reads zero
@@ -383,8 +387,9 @@ Scan                                     16 chains of 1,379 or 1,380 flops
 Memory BIST                              5,141 ``clk`` cycles for all 33 macros
 =======================================  ==========================================
 
-The parent's share of the drop is 3% less the block's, 1.20% on VDD and 1.45% on VSS, with
-bumps no sparser than the model feed. BIST_FAIL_SMALL holds sixteen flags.
+The parent's share of the drop is 3% less the block's. For release 1.3 that is 1.00% on
+VDD and 1.45% on VSS (record 036), with bumps no sparser than the model feed.
+BIST_FAIL_SMALL holds sixteen flags.
 
 At eight threads, chain 13 holds the ``hclk`` flops and the only lockup latch
 (``scan_lockup_13``).
@@ -433,6 +438,8 @@ the eight-thread level). A parent changes only the views.
   fewer cells. Power, timing models and parasitics differ, and a parent timed with the views
   of release 1.2 must be timed again with those of release 1.3. The figures are in the
   README's table of results.
+- The static drop on VDD is 2.00% where release 1.2 drops 1.80%, so the parent's share on
+  VDD is 1.00% in place of 1.20%. On VSS both drop 1.55%, and the share stays 1.45%.
 - ``make views LEVEL=hron_mmu8_layout2`` writes the views into
   ``build/hron_mmu8_layout2/views``. They were read back with no fault at every corner, and
   the 924 pins of the routed layout equal those of release 1.2, shape for shape (``make

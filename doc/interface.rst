@@ -34,6 +34,10 @@ Ports
 Widths and directions are from the block's view. A transfer on a port with
 ``valid`` and ``ready`` happens at a rising edge where both are high.
 
+The core may lower ``req_valid``, or change the request, while ``req_ready`` is
+low. Only what is offered at the accepting edge counts. A management operation,
+once offered, is held unchanged with ``mgmt_valid`` high until it is taken.
+
 Request (west)
 ~~~~~~~~~~~~~~
 
@@ -44,7 +48,8 @@ Signal            Dir  Width  Meaning
 ``req_ready``     out  1      The unit accepts it at this edge. Driven from a
                               register.
 ``req_thread``    in   3      Hardware thread. Threads at or above ``THREADS`` have
-                              no SLB and always take a segment fault.
+                              no SLB and always take a segment fault, except in
+                              real mode.
 ``req_ea``        in   64     Effective address.
 ``req_type``      in   5      Access type, see below.
 ``req_tag``       in   8      Returned with the response. The core must not reuse
@@ -131,8 +136,11 @@ accepted before the operation sees the old state, one accepted after sees the
 new state. This holds for a lookup against an SLB write or invalidate of the
 same entry. TLB invalidate all removes every TLB entry, marks every reload in
 flight stale (it refetches, see Snoops) and clears the snoop filter. While its
-clearing runs (about 260 cycles) ``mgmt_ready`` stays low and requests are
-still accepted; they miss and are answered once the clearing ends.
+clearing runs ``mgmt_ready`` stays low and requests are still accepted. The
+clearing ends at most 275 cycles after the edge that accepts the operation
+(262 to 269 in simulation). Requests that need the TLB miss and are answered
+once the clearing ends. Real-mode requests and segment faults keep their
+latency of 7.
 
 L2 reload (east)
 ~~~~~~~~~~~~~~~~
@@ -155,9 +163,11 @@ Signal             Dir  Width  Meaning
                                check.
 =================  ===  =====  ===================================================
 
-L2 returns exactly four beats for each read, in any order, at any time after
-the read is taken, and beats of different engines may interleave. There is no
-ready on the response: each engine holds its own buffer.
+Once high, ``l2_req_valid`` stays high with the same ``l2_req_id`` and
+``l2_req_addr`` until L2 takes the read, or until ``rst_n``. L2 returns exactly
+four beats for each read, in any order, at any time after the read is taken,
+and beats of different engines may interleave. There is no ready on the
+response: each engine holds its own buffer.
 
 R/C stores (east)
 ~~~~~~~~~~~~~~~~~
@@ -176,7 +186,9 @@ Signal              Dir  Width  Meaning
 ``rc_ack_id``       in   3      The store's ``rc_id``.
 ==================  ===  =====  ==================================================
 
-L2 acknowledges every store exactly once, in any order. It must acknowledge a
+Once high, ``rc_valid`` stays high with the same ``rc_id``, ``rc_addr``,
+``rc_data`` and ``rc_strb`` until L2 takes the store, or until ``rst_n``. L2
+acknowledges every store exactly once, in any order. It must acknowledge a
 store once the store is ordered, and must never wait for a snoop to be sent
 or credited before it does so. A unit waits for acknowledgements before it
 returns some snoop credits, so two units that each waited for the other's
@@ -197,7 +209,11 @@ Signal            Dir  Width  Meaning
 
 The sender holds 8 credits. It sends a snoop only while it holds a credit, and
 each snoop returns exactly one credit pulse. The unit may return credits in
-any order relative to the snoops that used them.
+any order relative to the snoops that used them, and a pulse carries no
+identity. A write is therefore complete at this unit once every snoop sent up
+to and including its own has been credited. The sender sees that when it
+holds all 8 credits again, or when it has counted as many pulses as it had
+snoops outstanding after sending its own, while sending no further snoop.
 
 AHB-Lite (south)
 ~~~~~~~~~~~~~~~~
@@ -209,10 +225,11 @@ out. Every access with ``hsize`` of 32 bits completes with no wait state and
 an OKAY response. An access of any other size gets the two-cycle ERROR
 response and has no effect. Reads of unmapped addresses return zero, and
 writes to them and to read-only registers are ignored. While ``hresetn`` is
-low the bus must be idle, as AHB-Lite requires, and the slave drives
-``hreadyout`` high and ``hresp`` OKAY from the fourth ``hclk`` edge with
-``hresetn`` low on. Its response flops have no reset, so from power-up they
-take that long to flush. Wait states occur only right after
+low the bus must be idle, as AHB-Lite requires. Counting the first rising
+``hclk`` edge with ``hresetn`` low as edge 1, as Resets counts for ``rst_n``,
+``hreadyout`` and ``hresp`` are sampled high and OKAY from edge 5 on, also from
+power-up, because the response flops have no reset and take that long to
+flush. Wait states occur only right after
 ``hresetn``, see Resets.
 
 Test (south)
@@ -262,6 +279,8 @@ Offset  Name                   Type  Reset         Fields
                                                    32x46 macro.
 ======  =====================  ====  ============  ==========================================
 
+Bits outside the fields listed read as zero and ignore writes.
+
 A write to TABLE_BASE_LO, TABLE_BASE_HI, TABLE_SIZE, PARTITION or CONTROL
 starts a copy of all five values to the ``clk`` side and sets
 CONFIG_STATUS.pending. Only these writes set it. A write during a copy starts
@@ -275,7 +294,9 @@ may return a translation made with the old table and the new I bit.
 
 CONTROL exists at the level ``hron_mmu8`` from release 1.2 on. At ``hron_mmu``,
 and at ``hron_mmu8`` of release 1.1, offset 0x01C is unmapped: it reads zero
-and a write to it is ignored and starts no copy.
+and a write to it is ignored and starts no copy. In the sources, the change of
+release 1.2 maps CONTROL at every value of ``THREADS``, and the sources of
+releases 1.0 and 1.1 leave it unmapped at every value.
 
 While the ``clk`` side's copy of CONTROL.inhibit is 1, every response with
 fault code 0 returns WIMG with I set: translated hits, responses after a
@@ -285,7 +306,8 @@ R/C store or snoop, so once a copy with inhibit 0 has been taken, responses
 return the PTE's own WIMG again.
 
 The table base is aligned to the table size: base bits below bit 18 + n are
-taken as zero.
+taken as zero where the base is used. TABLE_BASE_LO still reads back as
+written.
 
 A copy that changes the table base or size invalidates the whole TLB, marks
 every reload in flight stale and clears the snoop filter, as TLB invalidate
@@ -373,7 +395,8 @@ store and fetch set is checked for both.
 
 Faults are decided in this order: segment, page, machine check, no-execute,
 protection. A request that finds no PTE therefore gets a page fault whatever
-its segment's N bit.
+its segment's N bit. An ``l2_rsp_err`` on a beat of either read gives a
+machine check, also when the primary PTEG held no match.
 
 Reference and change bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,13 +484,19 @@ that is done, when the requests that were in the pipeline at the last removal
 have passed the point at which they could still use the entry, and when every
 R/C store to that PTEG queued or sent before the snoop is acknowledged.
 
-Guarantee: a request accepted at or after the edge following a credit pulse
-never returns a translation that the snooped write removed.
+Guarantee: a request accepted at or after the edge that follows the edge at
+which the credit pulse is sampled high never returns a translation that the
+snooped write removed.
 
 A snoop that finds no entry for its PTEG in the snoop filter returns its
 credit within 8 cycles, so the unit takes one snoop per cycle with the 8
 credits while no snoop needs a walk and no R/C store to its PTEG is open.
-The filter may report an entry that is no longer there. The walk that follows
+A snoop whose filter vector has k bits set needs a walk, which reads the group
+tags of the four TLB sets of each set bit, one set a cycle. Walks run one at a
+time, and a fill's access to the group-tag macro goes ahead of a walk's read.
+With no fill in the way and no R/C store to the PTEG open, the credit pulse
+of a snoop that needs a walk is sampled 16 + 4k cycles after the snoop. The
+filter may report an entry that is no longer there. The walk that follows
 costs cycles but changes nothing that can be seen at the ports. A snoop may
 also remove an entry of another PTEG whose group tag is the same (the tag
 holds the 11 PTEG index bits of the filter vector and a 5-bit fold of the
@@ -507,11 +536,16 @@ test is busy changes nothing.
 A reset of one domain during the test:
 
 - ``hresetn`` alone: the registers read their reset values while it is
-  asserted, and the march goes on. Once it ends, BIST_STATUS reads busy again,
-  and at the end of the march done, fail and both fail registers report it.
+  asserted, and the march goes on. An access held by the wait states after it
+  ends can still read busy 0, and busy reads 1 from the next access on. At the
+  end of the march done, fail and both fail registers report it.
 - ``rst_n`` alone: the march is abandoned. Busy, done, fail and both fail
   registers read 0, and the unit goes through its start-up. A start after it
   runs a whole test.
+
+Outside a march, BIST_STATUS and both fail registers read 0 while ``hresetn``
+alone is asserted, and show the last run's done, fail and fail flags again
+once it has ended. After ``rst_n`` alone they read 0.
 
 BIST_FAIL_LARGE bit order: 0 to 3 TLB tag macros of ways 0 to 3, 4 to 7 TLB
 data macros of ways 0 to 3, 8 to 15 filter macros 0 to 7 (filter vectors
@@ -526,15 +560,20 @@ queues, R/C stores and snoop state. Requests not yet answered get no response.
 The east partners share ``rst_n``, so during it the snoop sender's credit
 count goes to zero and L2 drops outstanding reads and acknowledgements.
 Counting the first rising edge after ``rst_n`` falls as edge 1, the reset
-synchronizer takes edges 1 and 2 and the output registers are cleared at
-edge 3. From edge 4 until ``rst_n`` ends, ``req_ready``, ``mgmt_ready``,
+synchronizer takes edges 1 and 2 and the output registers are cleared at edge
+3. From edge 4 until ``rst_n`` ends, ``req_ready``, ``mgmt_ready``,
 ``rsp_valid``, ``l2_req_valid``, ``rc_valid`` and ``snp_credit`` are sampled
-low. Transfers sampled at edges 1 to 3 count as cut by the reset. After it ends, the
-unit asks the ``hclk`` side for a copy of the registers (which keep their
-values), and clears the snoop filter. Once both are done (about 260 cycles),
-it raises ``req_ready`` and ``mgmt_ready`` and returns its 8 credits, one
-pulse per cycle. A request offered in the first cycle after ``rst_n`` ends is
-accepted when ``req_ready`` rises and is translated with the copied registers.
+low. Transfers sampled at edges 1 to 3 count as cut by the reset. After it
+ends, the unit asks the ``hclk`` side for a copy of the registers (which keep
+their values), and clears the snoop filter. If ``hresetn`` discards that copy,
+the ``clk`` side asks again once the ``hclk`` side is out of reset, and takes
+the register values of that time. Once both are done, it raises ``req_ready``
+and ``mgmt_ready`` and returns its 8 credits, one pulse per cycle. Counting
+the first rising edge at which ``rst_n`` is sampled high as edge 1,
+``req_ready`` is sampled high by edge 300 while ``hresetn`` is high and no
+BIST start is waiting (from edge 262 to edge 277 in simulation). A request
+offered in the first cycle after ``rst_n`` ends is accepted when ``req_ready``
+rises and is translated with the copied registers.
 
 ``hresetn`` alone returns the registers to their reset values. It never starts
 a copy. A copy that it cuts is either completed with the values written before
@@ -554,6 +593,14 @@ write while ``rst_n`` is low completes on ``hclk`` and may clear
 CONFIG_STATUS.pending before the ``clk`` side has taken the value. The value
 reaches the ``clk`` side with the start-up copy, still before ``req_ready``
 rises.
+
+A BIST start written while ``rst_n`` alone is low is kept. The ``clk`` side
+takes it once ``rst_n`` has ended, and the march runs after the start-up
+clearing, so busy reads 1 once the start has crossed, and ``req_ready`` rises
+only when the march and its closing sweep have ended. Until the start has
+crossed, BIST_STATUS reads 0 and a second start is ignored. A start that the
+``clk`` side had taken before ``rst_n`` fell is abandoned with its march, as
+Memory test says.
 
 The start-up copy leaves CONFIG_STATUS.pending as it is, because only register
 writes set it. With no write outstanding, pending reads 0 while ``rst_n`` is

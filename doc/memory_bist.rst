@@ -38,6 +38,7 @@ Software runs a test in these steps:
 3. Poll until busy reads 0 and done reads 1.
 4. If fail reads 0, every macro passed. Otherwise read BIST_FAIL_LARGE and BIST_FAIL_SMALL.
 5. Write BIST_CONTROL with 0 after a check run. The check bit keeps the value written.
+   A write while busy reads 1 changes BIST_CONTROL but not the running test.
 6. Write the SLB again. The test clears every SLB and TLB valid bit, so until then every
    request takes a segment fault.
 
@@ -184,9 +185,9 @@ mid-workload, the check run and a run that follows it. Its last step,
   rise within 400 cycles and take the first of them, the registers must keep their values,
   and the next start must end within 16 cycles of a march from idle with no flag set.
 
-The bench reads no BIST_STATUS or fail register after either reset until the next start,
-because the interface leaves their values open there. The register values given for the
-resets in the table above come from an earlier one-off directed run of the RTL, outside the
+The bench reads no BIST_STATUS or fail register after either reset until the next start.
+The register values given for the resets in the table above, which the interface states in
+section Memory test, come from an earlier one-off directed run of the RTL, outside the
 bench. In that run, with ``hresetn`` low 2,000 cycles into a march, done showed 5,154 cycles
 after the start with no flag set, and after ``rst_n`` at the same point of a check run, busy,
 done and both fail registers read 0.
