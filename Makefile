@@ -4,9 +4,9 @@ SHELL := /bin/bash
 BUILD := build
 # LEVELS
 # hron_mmu is the four-thread block of release 1.0 and hron_mmu8 its eight-thread derivative,
-# both from the same RTL. make LEVEL=hron_mmu8 ... builds the derivative.
+# both from the same RTL. make LEVEL=hron_mmu8 ... builds the derivative. Later releases are
+# further levels below, built from patched copies of the sources.
 LEVEL ?= hron_mmu
-LEVELS := hron_mmu8 hron_mmu
 TOP := hron_mmu
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
@@ -40,26 +40,25 @@ early: $(FLOW_OUT)/placed.def
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL)-function
 
-# The whole sign-off of a clean rebuild of both levels, of the ECO on the eight-thread one and of
-# its second layout, then the checks that the command does not make. The two levels are laid out
-# side by side, each on its own pinned thread count; then the ECO is made on the rebuilt release
-# database beside the second layout, and the four are signed off one after the other. The own
-# scripts run even when the command fails, and the target fails if any did.
+# The whole sign-off of a clean rebuild of the levels in use: release 1.0 of hron_mmu and release
+# 1.3 of hron_mmu8, each on its own pinned thread count side by side, then the repair ECO on each
+# rebuilt database, side by side too, and the four signed off one after the other, with the checks
+# that the command does not make. The own scripts run even when the command fails, and the target
+# fails if any did. Releases 1.1 and 1.2 of hron_mmu8 are superseded and no longer built here.
 .PHONY: signoff-level
 signoff:
 	status=0; \
 	mkdir -p $(BUILD); \
-	$(MAKE) gds LEVEL=hron_mmu8 > $(BUILD)/layout_hron_mmu8.log 2>&1 & layout=$$!; \
-	$(MAKE) gds LEVEL=hron_mmu || status=1; \
-	wait $$layout || { status=1; tail -20 $(BUILD)/layout_hron_mmu8.log; }; \
 	$(MAKE) gds LEVEL=$(LAYOUT2_LEVEL) > $(BUILD)/layout_$(LAYOUT2_LEVEL).log 2>&1 & layout2=$$!; \
-	$(MAKE) eco1 > $(BUILD)/layout_$(ECO_LEVEL).log 2>&1 || { status=1; tail -20 $(BUILD)/layout_$(ECO_LEVEL).log; }; \
+	$(MAKE) gds LEVEL=hron_mmu || status=1; \
 	wait $$layout2 || { status=1; tail -20 $(BUILD)/layout_$(LAYOUT2_LEVEL).log; }; \
-	for level in $(LEVELS); do \
-	  $(MAKE) signoff-level LEVEL=$$level || status=1; \
-	done; \
-	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) hron_mmu8_eco2 > $(BUILD)/layout_hron_mmu8_eco2.log 2>&1 & eco2=$$!; \
+	$(MAKE) hron_mmu_eco1 > $(BUILD)/layout_hron_mmu_eco1.log 2>&1 || { status=1; tail -20 $(BUILD)/layout_hron_mmu_eco1.log; }; \
+	wait $$eco2 || { status=1; tail -20 $(BUILD)/layout_hron_mmu8_eco2.log; }; \
+	$(MAKE) signoff-level LEVEL=hron_mmu || status=1; \
 	$(MAKE) signoff-layout2 || status=1; \
+	$(MAKE) signoff-hron_mmu8_eco2 || status=1; \
+	$(MAKE) signoff-hron_mmu_eco1 || status=1; \
 	exit $$status
 
 # The eight-thread level is signed off on six jobs, to stay within the machine's memory.
@@ -70,28 +69,41 @@ signoff-level: gds
 	$(MAKE) -k xcheck scan-shift check-floorplan equivalence LEVEL=$(LEVEL) || status=1; \
 	exit $$status
 
+# PATCHED SOURCES
+# The frozen sources stay as they are. A later release's change is a series of patches in eco/,
+# applied in order to a copy under build/ that the level's design file names: CONTROL for release
+# 1.2 on, then the repair of the table change, TLB invalidate all, snoop and BIST start faults.
+# The four-thread level takes the repair alone, so CONTROL stays unmapped there.
+ECO_FROZEN := $(shell find rtl tb model sim constraints -type f | sort)
+CONTROL_PATCHES := eco/01_control_rtl.patch eco/02_control_model.patch eco/03_control_bench.patch eco/04_control_bench.patch
+REPAIR_PATCHES := $(sort $(wildcard eco/05_*.patch eco/06_*.patch eco/07_*.patch))
+
+define source_copy
+$(1)/applied: $(2) $(ECO_FROZEN)
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb model sim constraints $(1)/
+	for patch in $(2); do \
+	  patch -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch -s < $$$$patch || { echo "eco: $$$$patch does not apply"; exit 1; }; \
+	done
+	find $(1) -name '*.rej' -o -name '*.orig' | grep . && exit 1 || true
+	touch $$@
+
+$(1)/%: $(1)/applied ;
+endef
+
 # FUNCTIONAL ECO 1 OF HRON_MMU8
-# The frozen sources stay as they are; the patches in eco/ apply, in the order of their names, to
-# a copy under build/, which designs/hron_mmu8_eco1.json names. make LEVEL=hron_mmu8_eco1 synth
-# synthesizes the copy with the eight-thread settings.
+# make LEVEL=hron_mmu8_eco1 synth synthesizes the CONTROL copy with the eight-thread settings.
 ECO_LEVEL := hron_mmu8_eco1
 ECO_SRC := $(BUILD)/$(ECO_LEVEL)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_FROZEN := $(shell find rtl tb model sim constraints -type f | sort)
+ECO2_SRC := $(BUILD)/hron_mmu8_eco2/src
+REPAIR4_SRC := $(BUILD)/hron_mmu_eco1/src
+$(eval $(call source_copy,$(ECO_SRC),$(CONTROL_PATCHES)))
+$(eval $(call source_copy,$(ECO2_SRC),$(CONTROL_PATCHES) $(REPAIR_PATCHES)))
+$(eval $(call source_copy,$(REPAIR4_SRC),$(REPAIR_PATCHES)))
+
 .PHONY: eco-source
-eco-source: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_FROZEN)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model sim constraints $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch -s < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep . && exit 1 || true
-	touch $@
-
-$(ECO_SRC)/%: $(ECO_SRC)/applied ;
+eco-source: $(ECO_SRC)/applied $(ECO2_SRC)/applied $(REPAIR4_SRC)/applied
 
 # The ECO stage on the routed release database: the registers whose next state changed are
 # found by comparing the two synthesized netlists, and their cones are copied into a copy of
@@ -183,10 +195,10 @@ LAYOUT2_OUT := $(BUILD)/$(LAYOUT2_LEVEL)
 
 # The checks that sign-off does not make: the four-state reset check of the patched RTL, the
 # scan flush of every chain, the floorplan against release 1.1's plan, equivalence with the
-# patched RTL, the hold-buffer census against the layout's targets, and the pins against
-# release 1.2.
+# patched RTL and the hold-buffer census against the layout's targets. make layout2-pins
+# compares the pins with release 1.2's once make eco1 has built it.
 layout2-checks:
-	$(MAKE) -k layout2-xcheck scan-shift check-floorplan check-floorplan-bad equivalence hold-census layout2-pins LEVEL=$(LAYOUT2_LEVEL)
+	$(MAKE) -k layout2-xcheck scan-shift check-floorplan check-floorplan-bad equivalence hold-census LEVEL=$(LAYOUT2_LEVEL)
 
 layout2-xcheck: $(ECO_SRC)/applied
 	DESIGN_JSON=designs/$(LAYOUT2_LEVEL).json bash tests/xcheck.sh --self-test
@@ -214,6 +226,76 @@ signoff-layout2:
 ci-layout2:
 	$(MAKE) ci-flow LEVEL=$(LAYOUT2_LEVEL)
 	$(MAKE) hold-census LEVEL=$(LAYOUT2_LEVEL)
+
+# REPAIR ECOS
+# The repaired RTL as an ECO on a routed release database, as ECO 1 was made: ECO 2 of release
+# 1.3 on the second layout of hron_mmu8, whose chains keep their leaf order, and ECO 1 of
+# hron_mmu on release 1.0. Arguments: level, start level, prefix of new objects, threads, hold
+# margin of the repair in ps, plan level, floorplan check options.
+define repair_eco
+.PHONY: $(1) $(1)-source $(1)-stage $(1)-checks $(1)-xcheck $(1)-floorplan $(1)-pins signoff-$(1) ci-$(1)
+$(1):
+	$$(MAKE) gds LEVEL=$(2)
+	$$(MAKE) $(1)-source
+	$$(MAKE) synth LEVEL=$(1)
+	$$(MAKE) $(1)-stage LEVEL=$(1)
+
+$(1)-source: $(BUILD)/$(1)/src/applied
+
+$(1)-stage: $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/cones.json: $(BUILD)/$(2)/synth.v $(BUILD)/$(1)/synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(BUILD)/$(2)/synth.v $(BUILD)/$(1)/synth.v --platform $$(PLATFORM_DIR) --out $$@ --tcl $(BUILD)/$(1)/cones.tcl
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/cones.json $(BUILD)/$(2)/final.odb flow/functional_eco.tcl flow/setup.tcl flow/scan.tcl tools/hooks/layout.tcl $(wildcard flow/settings/$(1)*.tcl)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(4) PLATFORM_DIR=$$(PLATFORM_DIR) FLOW_MODES="$$(FLOW_MODES)" \
+	FLOW_ECO_START=$(BUILD)/$(2)/final.odb FLOW_ECO_CONES=$(BUILD)/$(1)/cones.tcl FLOW_ECO_PREFIX=$(3) FLOW_ECO_HOLD_MARGIN=$(5) \
+	$$(LAYOUT) -exit flow/functional_eco.tcl > $(BUILD)/$(1)/logs/functional_eco.log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/functional_eco.log; exit 1)
+	@grep -h "^functional_eco\|^$(3)" $(BUILD)/$(1)/logs/functional_eco.log | grep -v "removed \|behind\|moved from" || true
+
+$(1)-checks:
+	$$(MAKE) -k $(1)-xcheck scan-shift $(1)-floorplan $(1)-pins equivalence LEVEL=$(1)
+
+$(1)-xcheck: $(BUILD)/$(1)/src/applied
+	DESIGN_JSON=designs/$(1).json bash tests/xcheck.sh --self-test
+
+$(1)-floorplan: $(BUILD)/$(1)/final.odb
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/$(2)/floorplan.def --def $(BUILD)/$(1)/final.def \
+	  --lefs "$$(PLATFORM_LEFS)" --flow flow --level $(6) $(7)
+
+# Pin for pin, shape for shape and in order, against the release; the check must see a pin
+# moved by one track.
+$(1)-pins: $(BUILD)/$(1)/final.odb
+	python3 scripts/pin_table.py $(BUILD)/$(2)/final.def | tail -n +2 > $(BUILD)/$(1)/reports/pin_table_release.rst
+	python3 scripts/pin_table.py $(BUILD)/$(1)/final.def | tail -n +2 > $(BUILD)/$(1)/reports/pin_table.rst
+	diff $(BUILD)/$(1)/reports/pin_table_release.rst $(BUILD)/$(1)/reports/pin_table.rst
+	python3 scripts/pin_table.py $(BUILD)/$(1)/final.def --compare $(BUILD)/$(2)/final.def
+	python3 tests/cases/pins_moved.py $(BUILD)/$(1)/final.def $(BUILD)/$(1)/logs/pins_moved.def
+	! python3 scripts/pin_table.py $(BUILD)/$(1)/logs/pins_moved.def --compare $(BUILD)/$(2)/final.def > $(BUILD)/$(1)/logs/pins_moved.log
+	grep -q "pin req_ea\[5\] differs in its shapes" $(BUILD)/$(1)/logs/pins_moved.log
+	@echo "pin_table: the moved pin is seen, as it must be"
+
+signoff-$(1):
+	status=0; \
+	signoff run signoff/$(1).toml -j 6 --record --out $(BUILD)/signoff/$(1) || status=1; \
+	$$(MAKE) $(1)-checks || status=1; \
+	exit $$$$status
+
+# On the release database that CI has routed: the stage, the router checks, the early sign-off
+# of the ECO'd layout and the own checks.
+ci-$(1):
+	$$(MAKE) $(1)-source
+	$$(MAKE) synth LEVEL=$(1)
+	$$(MAKE) $(1)-stage LEVEL=$(1)
+	$$(MAKE) layout-checks LEVEL=$(1)
+	signoff run signoff/$(1).toml -j $(4) --early $(BUILD)/$(1)/final.def --out $(BUILD)/signoff/$(1)-early
+	$$(MAKE) -k $(1)-xcheck scan-shift $(1)-floorplan $(1)-pins equivalence LEVEL=$(1)
+endef
+
+LAYOUT2_PLAN = --pin-plan $(BUILD)/hron_mmu8_layout2/reports/pin_plan.csv --global-place $(BUILD)/hron_mmu8_layout2/place_global.def
+$(eval $(call repair_eco,hron_mmu8_eco2,hron_mmu8_layout2,eco2,7,8,hron_mmu8,$(LAYOUT2_PLAN)))
+$(eval $(call repair_eco,hron_mmu_eco1,hron_mmu,eco1,8,5,hron_mmu,))
 
 # CONTINUOUS INTEGRATION
 ci:

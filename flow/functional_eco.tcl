@@ -141,11 +141,14 @@ foreach name [concat [dict get $cones changed] [dict get $cones added]] {
 
 # OLD CONES
 # The changed registers take their new D; what drove the old one and now drives nothing is removed.
+# Old cones share gates, so a net may come up again after its removal.
 proc sweep {net} {
+  set ::destroyed [dict create]
   set work [list $net]
   while {[llength $work]} {
     set net [lindex $work 0]
     set work [lrange $work 1 end]
+    if {[dict exists $::destroyed $net]} continue
     if {[llength [$net getBTerms]]} continue
     set driver ""
     set loads 0
@@ -168,8 +171,10 @@ proc sweep {net} {
     }
     lappend ::removed [list [$driver getName] $master]
     dict unset ::touched [$net getName]
+    dict unset ::fresh [$net getName]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
+    dict set ::destroyed $net 1
   }
 }
 
@@ -271,6 +276,7 @@ foreach net [$block getNets] {
   if {$root eq ""} continue
   dict lappend leaves $root [list $net $driver $sinks]
 }
+set leaf_of [dict create]
 foreach name [dict get $cones added] {
   set inst [dict get $registers $name]
   set clock [dict get $cones registers $name pins CLK]
@@ -285,12 +291,17 @@ foreach name [dict get $cones added] {
   }
   if {$best eq ""} { error "functional_eco: no leaf of $clock for $name" }
   connect $inst CLK $best
+  dict set leaf_of $name $best
   puts [format "functional_eco: clock of %s from %s, %.1f um away" $name [$best getName] [expr {$distance / 1000.0}]]
 }
 
 # SCAN
 # A new flop goes into the chain of the nearest flop of its clock, right behind it. Chains are
 # then balanced again by moving the last flop of a long chain to the end of its nearest short one.
+# Where the layout's chains walk the tree leaf by leaf (scan_order leaves), the new flop goes
+# behind the nearest flop of its own leaf, and a flop passes from the end of chain i to the head
+# of chain i + 1 or back, because only those ends lie next to each other (the head being the
+# first clk flop, behind the lockup latch on the chain that holds the hclk part).
 # The link from a scan output to the next scan input may pass hold buffers and the inverter
 # pairs of the repair. follow returns the
 # next flop's SI or latch's D pin, or the load that leads to the scan output port.
@@ -374,10 +385,12 @@ foreach name [dict get $cones added] {
   lassign [$inst getLocation] x y
   set best ""
   set distance 1e18
+  set leaf [dict get $leaf_of $name]
   foreach chain $chains {
     foreach flop $chain {
       if {![is_register $flop] || $flop eq $inst} continue
       if {[leaf_root [[$flop findITerm CLK] getNet]] ne $clock} continue
+      if {$scan_order eq "leaves" && [[$flop findITerm CLK] getNet] ne $leaf} continue
       lassign [$flop getLocation] fx fy
       set d [expr {abs($fx - $x) + abs($fy - $y)}]
       if {$d < $distance} { set distance $d; set best $flop }
@@ -409,6 +422,66 @@ proc move_last {from to} {
   puts "functional_eco: [$last getName] moved from the end of chain $from to the end of chain $to"
 }
 
+proc clock_of {inst} {
+  return [leaf_root [[$inst findITerm CLK] getNet]]
+}
+
+# The head of a chain is its first clk flop: on the chain that holds the hclk part, the one
+# behind the lockup latch, which lies where the chain before it ends.
+proc chain_head {chain} {
+  set index 0
+  foreach inst $chain {
+    incr index
+    if {[string match DLL* [[$inst getMaster] getName]]} { return [lindex $chain $index] }
+  }
+  return [lindex $chain 0]
+}
+
+# The head of chain from becomes the last flop of chain to = from - 1.
+proc move_first {from to} {
+  set chains [read_chains]
+  set first [chain_head [lindex $chains $from]]
+  if {[regexp $::first_stage [$first getName]]} { error "functional_eco: chain $to would end on [$first getName]" }
+  set target [lindex $chains $to end]
+  if {[clock_of $first] ne [clock_of $target]} { error "functional_eco: [$first getName] would follow a flop of another clock" }
+  set head [[$first findITerm SI] getNet]
+  lassign [follow [[$first findITerm QN] getNet]] kind next
+  if {$kind ne "next"} { error "functional_eco: chain $from holds one flop" }
+  move_load $next $head
+  lassign [follow [[$target findITerm QN] getNet]] kind target_end
+  set target_link [$target_end getNet]
+  move_load $target_end [[$first findITerm QN] getNet]
+  connect $first SI $target_link
+  puts "functional_eco: [$first getName] moved from the head of chain $from to the end of chain $to"
+}
+
+# The last flop of chain from = to - 1 becomes the head of chain to.
+proc move_to_head {from to} {
+  set chains [read_chains]
+  set last [lindex $chains $from end]
+  set previous [lindex $chains $from end-1]
+  if {[regexp $::first_stage [$previous getName]]} { error "functional_eco: chain $from would end on [$previous getName]" }
+  set first [chain_head [lindex $chains $to]]
+  if {[clock_of $first] ne [clock_of $last]} { error "functional_eco: [$last getName] would lead a chain of another clock" }
+  set link [[$last findITerm SI] getNet]
+  lassign [follow [[$last findITerm QN] getNet]] kind end
+  move_load $end $link
+  set head [[$first findITerm SI] getNet]
+  connect $first SI [[$last findITerm QN] getNet]
+  connect $last SI $head
+  puts "functional_eco: [$last getName] moved from the end of chain $from to the head of chain $to"
+}
+
+proc pass_on {from to} {
+  if {$::scan_order ne "leaves"} {
+    move_last $from $to
+  } elseif {$to == $from + 1} {
+    move_to_head $from $to
+  } else {
+    move_first $from $to
+  }
+}
+
 while {1} {
   set counts [lmap chain [read_chains] {flop_count $chain}]
   set longest [lindex [lsort -integer -decreasing $counts] 0]
@@ -424,7 +497,7 @@ while {1} {
   # A chain between them passes the flop on, so that every move is to a neighbour.
   set direction [expr {$to > $from ? 1 : -1}]
   for {set chain $from} {$chain != $to} {incr chain $direction} {
-    move_last $chain [expr {$chain + $direction}]
+    pass_on $chain [expr {$chain + $direction}]
   }
 }
 set after [lmap chain [read_chains] {flop_count $chain}]
@@ -449,10 +522,10 @@ dict for {name net} $touched {
   incr rerouted
 }
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/eco1_route_drc.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/${prefix}_route_drc.rpt
 puts "functional_eco: $rerouted nets rerouted"
 extract_wires
-report_stage eco1_routed
+report_stage ${prefix}_routed
 
 # REPAIR OF THE CHANGED PATHS
 # The release met every mode and corner, so only paths through the changed nets can fail. A
@@ -517,7 +590,7 @@ proc next_size {inst} {
 
 # Nets of the ECO that break a slew or load limit in some scene.
 proc broken_limits {} {
-  set report $::build/reports/eco1_limits.rpt
+  set report $::build/reports/${::prefix}_limits.rpt
   report_check_types -max_slew -max_capacitance -violators > $report
   set found {}
   set in [open $report]
@@ -629,13 +702,13 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/eco1_repair_drc.rpt
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/${prefix}_repair_drc.rpt
   extract_wires
 }
 puts "functional_eco: repair inserted $inserted buffers and resized $resized cells"
-report_stage eco1_repaired
+report_stage ${prefix}_repaired
 
-check_routing_rules $build/reports/eco1_drc.rpt
+check_routing_rules $build/reports/${prefix}_drc.rpt
 count_wiring_faults
 
 # FILL
@@ -669,7 +742,7 @@ foreach filler $fillers {
   incr restored
 }
 puts "functional_eco: $restored fill cells restored, [llength $dropped] gave way"
-set out [open $build/reports/eco1_fill_removed.txt w]
+set out [open $build/reports/${prefix}_fill_removed.txt w]
 puts $out [join $dropped "\n"]
 close $out
 filler_placement -prefix ${prefix}_FILLER_ {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -677,7 +750,7 @@ global_connect
 check_placement
 
 # FIGURES
-set out [open $build/reports/eco1_changes.txt w]
+set out [open $build/reports/${prefix}_changes.txt w]
 foreach inst $added {
   puts $out "added [$inst getName] [[$inst getMaster] getName]"
 }
@@ -689,7 +762,7 @@ dict for {name net} $touched {
 }
 close $out
 extract_wires
-report_stage eco1
+report_stage $prefix
 
 write_db $build/final.odb
 write_def $build/final.def

@@ -3,7 +3,9 @@
 
 Each net gets a signature: its value over random patterns given to the start points by name
 (register outputs, input ports, macro outputs). A register whose D signature differs between
-the release netlist and the patched one, or that only the patched one has, has changed. The
+the release netlist and the patched one, or that only the patched one has, has changed. So has
+a register whose cone differs in structure and reads a new register, because random patterns
+seldom reach a difference behind a rare enable, such as the write of one queue entry. The
 combinational cells of its fan-in cone in the patched netlist, up to the start points, are
 written out for the ECO stage.
 """
@@ -231,6 +233,19 @@ class Design:
                 result[base_name(name)] = name
         return result
 
+    def start_registers(self, net):
+        names = set()
+        for item in self.cone(net) + [None]:
+            pins = self.instances[item][1] if item else {"D": net}
+            inputs = self.functions[self.instances[item][0]]["inputs"] if item else ["D"]
+            for pin_name in inputs:
+                source = pins.get(pin_name)
+                if source in self.driver:
+                    instance, pin = self.driver[source]
+                    if self.is_start(instance, pin) and self.instances[instance][0].startswith(("DFF", "SDF")):
+                        names.add(base_name(instance))
+        return names
+
     def cone(self, net):
         cells = []
         seen = set()
@@ -282,6 +297,7 @@ def main():
     changed = []
     added = []
     restructured = []
+    new_names = set(new_registers) - set(old_registers)
     for name, instance in sorted(new_registers.items()):
         new_d = patched.instances[instance][1].get("D")
         new_signature = patched.signature(new_d) if new_d else None
@@ -292,7 +308,7 @@ def main():
         if release.structure(old_d) == patched.structure(new_d):
             continue
         restructured.append(name)
-        if release.signature(old_d) != new_signature:
+        if release.signature(old_d) != new_signature or patched.start_registers(new_d) & new_names:
             changed.append(name)
     removed = sorted(set(old_registers) - set(new_registers))
 
