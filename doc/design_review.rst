@@ -510,3 +510,90 @@ hold inside a leaf (the worst hold of the layout, +10.33 ps) or in port skew (17
      - Kept. The gap is measured again on the second layout's own sign-off parasitics before
        release.
      - ``make hold-gap LEVEL=hron_mmu8_layout2`` on the clean rebuild
+
+Repair review
+-------------
+
+Five faults of the frozen RTL break rules of the interface specification with legal input,
+at every level and release. Each was worked through its case on the RTL at four and eight
+threads, and the repair (Hron-MMU plan, Repaired levels) was then reviewed against the
+specification by a reviewer who wrote none of it. The reviewer worked the five cases at their
+offsets, two table changes close together, changes during TLB invalidate all, BIST and
+``rst_n``, fills and snoops against the kept stale mark, double BIST starts, ``hresetn`` and
+``rst_n`` during a waiting start, the crossings and the hit latency, and found no fault in
+them. The bench tests below each fail on the sources before the repair and pass after it,
+and the undone repairs are faults of the sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - A translation of the old table answered in the cycle of a table change, or by a
+       replay granted before the stale mark, sends its R or C store to the PTEG of the new
+       table, so the PTE that was used never gets its change bit.
+     - high
+     - Cycle 6 addresses R/C stores from a copy of base and size that keeps the old values
+       for as long as an old translation can reach it.
+     - ``rc_store_across_table_change`` in ``+test=cases``; fault
+       ``repair_store_table_undone``
+   * - F2
+     - A fill deciding in the cycle of ``clear_all``, three slots ahead of a TLB invalidate
+       all or a table-changing copy, is installed after the clear and answers later loads
+       from before the operation.
+     - high
+     - The install decision also needs ``clear_all`` low.
+     - ``fill_under_invalidation`` in ``+test=cases``; fault ``repair_install_undone``
+   * - F3
+     - A snoop of the primary PTEG after its read found no match marks the engine stale,
+       but the offer of the secondary read clears the mark, so loads after the credit get
+       a page fault.
+     - high
+     - Only the offer of a primary read clears the mark, and the reload reads the primary
+       again.
+     - ``snoop_after_primary_miss`` in ``+test=cases``; fault ``repair_stale_undone``
+   * - F4
+     - A BIST start written in the first eight ``hclk`` cycles after ``hresetn`` is
+       answered OKAY and dropped.
+     - medium
+     - The start waits in a flop until the ``hclk`` side has settled.
+     - ``bist_start_after_hclk_reset`` in ``+test=bist``; fault
+       ``repair_settle_start_undone``
+   * - F5
+     - A BIST start written while ``rst_n`` alone is low is dropped when the reset lasts
+       four or more cycles beyond the write.
+     - medium
+     - The start's acknowledge rises only out of ``rst_n``. The interface states the
+       outcome (Resets).
+     - ``bist_start_under_clk_reset`` in ``+test=bist``; fault
+       ``repair_reset_start_undone``
+   * - P1
+     - After a table change, a snoop of a line of the old table lies outside the table and
+       is credited at once, even while an R/C store to that line, queued before the change,
+       is still open. Software that takes the credit as the end of its write can then read
+       C back as clear.
+     - low
+     - None in this repair, whose scope is the five faults. The interface states the
+       behaviour (Snoops, and the outcomes table for the current table only), and the
+       README lists it as a known limit.
+     - none
+   * - P2
+     - The comment on the copy of base and size said that it keeps the old values for the
+       change cycle and eight more. It keeps them one cycle longer than the last old
+       translation needs.
+     - low
+     - The comment and the plan say so. The spare cycle is harmless, because a translation
+       of the new table needs a read and a fill.
+     - ``rc_store_across_table_change`` sweeps offsets on both sides of the window
+   * - P3
+     - As an ECO on the routed releases, the repair copies about 1,900 cells of PTEG
+       address cones and misses setup by 600 to 740 ps.
+     - high
+     - The repaired RTL is laid out anew on each release's plan, with its pins, outline and
+       supply wiring held by ``[frozen]``.
+     - records 039 and 040; sign-off of both repaired levels

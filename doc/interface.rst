@@ -455,9 +455,10 @@ Snoop of a PTEG and a reload of it          A request accepted after the snoop's
                                             refetches when needed.
 Snoop of a PTEG and a fill of it            As above, at every offset between the snoop
                                             and the fill.
-Snoop and an R/C store of the same PTEG     The store is still sent. The credit returns
-                                            only after every R/C store to that PTEG that
-                                            was queued or sent before it is acknowledged.
+Snoop and an R/C store of the same PTEG     The store is still sent. For a PTEG of the
+                                            current table, the credit returns only after
+                                            every R/C store to that PTEG that was queued
+                                            or sent before it is acknowledged.
 Reload and an R/C store of its PTEG         The reload's L2 read is not sent while an R/C
                                             store to the same PTEG is queued or
                                             unacknowledged.
@@ -476,7 +477,10 @@ Snoops
 ------
 
 A snoop with ``snp_own`` set, or whose line lies outside the table (below the
-base or at or above base + 2^(18+n) bytes), is credited with no effect. Any
+base or at or above base + 2^(18+n) bytes), is credited with no effect. This
+holds for a line of an earlier table too, even while an R/C store to it that
+was queued before the table changed is still open, so the credit of such a
+snoop does not order the store. Any
 other snoop removes every TLB entry that was loaded from that PTEG and stops
 any reload of it from installing the contents it read before the snoop; such a
 reload reads the PTEG again before it answers. Its credit is returned when

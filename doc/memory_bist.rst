@@ -184,8 +184,16 @@ mid-workload, the check run and a run that follows it. Its last step,
   of a check run, and offers two requests in the first cycle after it. ``req_ready`` must
   rise within 400 cycles and take the first of them, the registers must keep their values,
   and the next start must end within 16 cycles of a march from idle with no flag set.
+- ``bist_start_after_hclk_reset`` holds ``hresetn`` low for six ``hclk`` edges and writes a
+  start with its address phase in ``hclk`` cycle 1 to 12 after the rise. Busy must be seen
+  within 400 cycles, and a whole march must end with no flag set.
+- ``bist_start_under_clk_reset`` writes a start 8 cycles into ``rst_n`` alone and lets
+  ``rst_n`` rise 4, 8, 12, 30 or 200 cycles after the write. Busy must be seen within 1,000
+  cycles of the rise, and a whole march must run. A start that the ``clk`` side took before
+  ``rst_n`` fell must stay abandoned, with busy 0 after the start-up.
 
-The bench reads no BIST_STATUS or fail register after either reset until the next start.
+Apart from busy in the last two cases, the bench reads no BIST_STATUS or fail register after
+either reset until the next start.
 The register values given for the resets in the table above, which the interface states in
 section Memory test, come from an earlier one-off directed run of the RTL, outside the
 bench. In that run, with ``hresetn`` low 2,000 cycles into a march, done showed 5,154 cycles

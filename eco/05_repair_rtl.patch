@@ -108,8 +108,8 @@
 +  // Translations made with the old table still reach this cycle in the cycle of table_changed
 +  // and the eight after it: a hit in the cycle of the change, and replays granted before the
 +  // engines' stale mark. Their stores are addressed with a copy that keeps the old base and
-+  // size until then. A translation of the new table needs a new read and a fill, so it comes
-+  // much later.
++  // size until then and one cycle more. A translation of the new table needs a new read and a
++  // fill, so it comes much later.
 +  logic [55:18] store_table_base;
 +  logic [4:0]   store_table_size;
 +  logic [3:0]   old_table_cycles;
