@@ -41,9 +41,9 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL)-function
 
 # The whole sign-off of a clean rebuild of the levels in use: release 1.0 of hron_mmu and release
-# 1.3 of hron_mmu8, each on its own pinned thread count side by side, then the repair ECO on each
-# rebuilt database, side by side too, and the four signed off one after the other, with the checks
-# that the command does not make. The own scripts run even when the command fails, and the target
+# 1.3 of hron_mmu8, each on its own pinned thread count side by side, then the repaired level of
+# each, laid out on its release's plan, side by side too, and the four signed off one after the
+# other, with the checks that the command does not make. The own scripts run even when the command fails, and the target
 # fails if any did. Releases 1.1 and 1.2 of hron_mmu8 are superseded and no longer built here.
 .PHONY: signoff-level
 signoff:
@@ -76,7 +76,7 @@ signoff-level: gds
 # The four-thread level takes the repair alone, so CONTROL stays unmapped there.
 ECO_FROZEN := $(shell find rtl tb model sim constraints -type f | sort)
 CONTROL_PATCHES := eco/01_control_rtl.patch eco/02_control_model.patch eco/03_control_bench.patch eco/04_control_bench.patch
-REPAIR_PATCHES := $(sort $(wildcard eco/05_*.patch eco/06_*.patch eco/07_*.patch))
+REPAIR_PATCHES := eco/05_repair_rtl.patch eco/06_repair_bench.patch
 
 define source_copy
 $(1)/applied: $(2) $(ECO_FROZEN)
@@ -227,42 +227,25 @@ ci-layout2:
 	$(MAKE) ci-flow LEVEL=$(LAYOUT2_LEVEL)
 	$(MAKE) hold-census LEVEL=$(LAYOUT2_LEVEL)
 
-# REPAIR ECOS
-# The repaired RTL as an ECO on a routed release database, as ECO 1 was made: ECO 2 of release
-# 1.3 on the second layout of hron_mmu8, whose chains keep their leaf order, and ECO 1 of
-# hron_mmu on release 1.0. Arguments: level, start level, prefix of new objects, threads, hold
-# margin of the repair in ps, plan level, floorplan check options.
-define repair_eco
-.PHONY: $(1) $(1)-source $(1)-stage $(1)-checks $(1)-xcheck $(1)-floorplan $(1)-pins signoff-$(1) ci-$(1)
+# REPAIRED LEVELS
+# The repaired RTL of each level laid out anew on its release's outline, macros and pins:
+# hron_mmu8_eco2 with the settings of release 1.3, hron_mmu_eco1 with those of release 1.0 and
+# every pin taken from release 1.0's routed DEF. make gds LEVEL=NAME builds either, once the
+# release that it takes its plan from is built. The ECO stage of commit 3224a50 missed setup by
+# 600 ps and more on these changes. Arguments: level, release level.
+define repaired_level
+.PHONY: $(1) $(1)-source $(1)-checks $(1)-xcheck $(1)-pins signoff-$(1) ci-$(1)
 $(1):
 	$$(MAKE) gds LEVEL=$(2)
-	$$(MAKE) $(1)-source
-	$$(MAKE) synth LEVEL=$(1)
-	$$(MAKE) $(1)-stage LEVEL=$(1)
+	$$(MAKE) gds LEVEL=$(1)
 
 $(1)-source: $(BUILD)/$(1)/src/applied
 
-$(1)-stage: $(BUILD)/$(1)/final.gds
-
-$(BUILD)/$(1)/cones.json: $(BUILD)/$(2)/synth.v $(BUILD)/$(1)/synth.v scripts/eco_cones.py
-	python3 scripts/eco_cones.py $(BUILD)/$(2)/synth.v $(BUILD)/$(1)/synth.v --platform $$(PLATFORM_DIR) --out $$@ --tcl $(BUILD)/$(1)/cones.tcl
-
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/cones.json $(BUILD)/$(2)/final.odb flow/functional_eco.tcl flow/setup.tcl flow/scan.tcl tools/hooks/layout.tcl $(wildcard flow/settings/$(1)*.tcl)
-	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(4) PLATFORM_DIR=$$(PLATFORM_DIR) FLOW_MODES="$$(FLOW_MODES)" \
-	FLOW_ECO_START=$(BUILD)/$(2)/final.odb FLOW_ECO_CONES=$(BUILD)/$(1)/cones.tcl FLOW_ECO_PREFIX=$(3) FLOW_ECO_HOLD_MARGIN=$(5) \
-	$$(LAYOUT) -exit flow/functional_eco.tcl > $(BUILD)/$(1)/logs/functional_eco.log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/functional_eco.log; exit 1)
-	@grep -h "^functional_eco\|^$(3)" $(BUILD)/$(1)/logs/functional_eco.log | grep -v "removed \|behind\|moved from" || true
-
 $(1)-checks:
-	$$(MAKE) -k $(1)-xcheck scan-shift $(1)-floorplan $(1)-pins equivalence LEVEL=$(1)
+	$$(MAKE) -k $(1)-xcheck scan-shift check-floorplan check-floorplan-bad equivalence $(if $(filter hron_mmu8%,$(1)),hold-census) $(1)-pins LEVEL=$(1)
 
 $(1)-xcheck: $(BUILD)/$(1)/src/applied
 	DESIGN_JSON=designs/$(1).json bash tests/xcheck.sh --self-test
-
-$(1)-floorplan: $(BUILD)/$(1)/final.odb
-	python3 scripts/check_floorplan.py --floorplan $(BUILD)/$(2)/floorplan.def --def $(BUILD)/$(1)/final.def \
-	  --lefs "$$(PLATFORM_LEFS)" --flow flow --level $(6) $(7)
 
 # Pin for pin, shape for shape and in order, against the release; the check must see a pin
 # moved by one track.
@@ -278,24 +261,19 @@ $(1)-pins: $(BUILD)/$(1)/final.odb
 
 signoff-$(1):
 	status=0; \
-	signoff run signoff/$(1).toml -j 6 --record --out $(BUILD)/signoff/$(1) || status=1; \
+	signoff run signoff/$(1).toml -j $(if $(filter hron_mmu8%,$(1)),6,8) --record --out $(BUILD)/signoff/$(1) || status=1; \
 	$$(MAKE) $(1)-checks || status=1; \
 	exit $$$$status
 
-# On the release database that CI has routed: the stage, the router checks, the early sign-off
-# of the ECO'd layout and the own checks.
+# Through detailed routing on the release that CI has routed, with the router checks, the early
+# sign-off of its placement and the own checks.
 ci-$(1):
-	$$(MAKE) $(1)-source
-	$$(MAKE) synth LEVEL=$(1)
-	$$(MAKE) $(1)-stage LEVEL=$(1)
-	$$(MAKE) layout-checks LEVEL=$(1)
-	signoff run signoff/$(1).toml -j $(4) --early $(BUILD)/$(1)/final.def --out $(BUILD)/signoff/$(1)-early
-	$$(MAKE) -k $(1)-xcheck scan-shift $(1)-floorplan $(1)-pins equivalence LEVEL=$(1)
+	$$(MAKE) ci-flow LEVEL=$(1)
+	$$(MAKE) -k $(1)-xcheck $(if $(filter hron_mmu8%,$(1)),hold-census) $(1)-pins LEVEL=$(1)
 endef
 
-LAYOUT2_PLAN = --pin-plan $(BUILD)/hron_mmu8_layout2/reports/pin_plan.csv --global-place $(BUILD)/hron_mmu8_layout2/place_global.def
-$(eval $(call repair_eco,hron_mmu8_eco2,hron_mmu8_layout2,eco2,7,8,hron_mmu8,$(LAYOUT2_PLAN)))
-$(eval $(call repair_eco,hron_mmu_eco1,hron_mmu,eco1,8,5,hron_mmu,))
+$(eval $(call repaired_level,hron_mmu8_eco2,hron_mmu8_layout2))
+$(eval $(call repaired_level,hron_mmu_eco1,hron_mmu))
 
 # CONTINUOUS INTEGRATION
 ci:

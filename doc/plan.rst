@@ -454,7 +454,58 @@ The frozen RTL, bench and scripts stay as they are, and make still rebuilds the 
 
 The next ECO adds its patch to ``eco/`` (the patches of earlier ECOs stay, so the copy
 holds the whole change), starts from the database of the last release, and runs the same
-stage with a new prefix, a design file and a sign-off configuration of its own.
+stage with a new prefix, a design file and a sign-off configuration of its own. On a layout
+whose chains walk the clock tree leaf by leaf, a new flop goes behind a flop of its own leaf,
+and balancing passes flops between the end of chain i and the head of chain i + 1 (behind
+the lockup latch on the chain that holds the ``hclk`` part), since only those ends meet.
+
+The stage suits a change of a few registers and shallow cones. It copies every changed
+cone whole, up to register outputs, ports and macro outputs, and places the copy at the mean
+of its connections, so a wide change with deep cones cannot close: the repair below, as an
+ECO, copied about 1,900 cells and missed setup by 600 to 740 ps (record 039).
+
+Repaired levels
+---------------
+
+The repair of the frozen RTL (``eco/05_repair_rtl.patch``) applies to every level. Each
+level's repaired copy is laid out anew on its release's plan: ``hron_mmu8_eco2`` with the
+settings of release 1.3 (outline, macros, regions, pin plan, leaf-order chains, hold margins
+and delay cells), and ``hron_mmu_eco1`` with release 1.0's outline and macros and every
+signal pin taken from release 1.0's routed DEF. Ports, pins, pin order, outline and the M8
+and M9 supply wiring are therefore the releases', and ``[frozen]`` in each sign-off
+configuration holds them. CONTROL stays unmapped at ``hron_mmu``, because its copy takes the
+repair without the patches of release 1.2.
+
+=====================================  ===================================================
+Change                                 Design
+=====================================  ===================================================
+R/C store after a table change         Cycle 6 forms the PTEG address of an R/C store from
+                                       a copy of the table base and size. A translation
+                                       of the old table reaches cycle 6 at the latest
+                                       eight cycles after the cycle of ``table_changed``:
+                                       a hit in that cycle, or a replay granted before the
+                                       engines' stale mark, which comes two cycles after
+                                       the change. The copy keeps the old values one
+                                       cycle longer. A translation of the new table needs
+                                       a new read and a fill, about 20 cycles.
+Fill against TLB invalidate all        A fill that decides in the cycle of ``clear_all``
+                                       is not installed. Earlier fills lose to the clear,
+                                       and later ones see their engine's stale mark.
+Snoop during the secondary read        Only the offer of a primary read clears an engine's
+                                       stale mark. A mark taken in the secondary step
+                                       survives its read, and the reload goes back to the
+                                       primary PTEG.
+BIST start after ``hresetn``           A start written while the ``hclk`` side settles
+                                       waits in a flop and is sent once settled, as a
+                                       configuration write is.
+BIST start during ``rst_n``            The start's acknowledge rises only out of
+                                       ``rst_n``, so a start written during it is taken
+                                       after it, and one taken before it is not taken
+                                       again.
+=====================================  ===================================================
+
+The copy of base and size adds 43 flops without reset and a four-bit counter, and the
+start adds one flop.
 
 Eight-thread level
 ------------------

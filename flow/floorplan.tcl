@@ -167,6 +167,22 @@ if {$plan_level eq "hron_mmu8"} {
 # resets and test pins. The eight-thread level places each pin by its own plan.
 if {$plan_level eq "hron_mmu8"} {
   source flow/pins.tcl
+} elseif {$pins_from ne ""} {
+# A later layout of a released level takes every signal pin from the release's routed DEF,
+# shape for shape, so that it replaces the release without a change in the parent.
+set in [open $pins_from]
+set text [read $in]
+close $in
+regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+set taken 0
+foreach {all name layer x1 y1 x2 y2 x y} [regexp -all -inline {\n\s+- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $text] {
+  set centre [list [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}]]
+  place_pin -pin_name $name -layer $layer -location $centre -pin_size [list [expr {($x2 - $x1) / double($units)}] [expr {($y2 - $y1) / double($units)}]]
+  incr taken
+}
+set signal_pins [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+if {$taken != $signal_pins} { error "floorplan: $pins_from gives $taken pins of $signal_pins" }
+puts "floorplan: $taken pins from $pins_from"
 } else {
 set west_pins [get_ports {req_* rsp_* mgmt_*}]
 set east_pins [get_ports {l2_* rc_* snp_*}]

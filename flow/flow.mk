@@ -23,6 +23,8 @@ endif
 # A stage runs again only when the content of its inputs changes, not their dates. A level's own
 # settings count among the inputs of every layout stage, its hold margins from the tree on.
 LEVEL_SETTINGS := $(wildcard flow/settings/$(LEVEL).tcl)
+# The routed DEF whose pins a level takes (pins_from in its settings).
+PIN_SOURCE := $(if $(filter hron_mmu_eco1,$(LEVEL)),build/hron_mmu/final.def)
 HOLD_SETTINGS := $(wildcard flow/settings/$(LEVEL)_hold.tcl)
 define content_stamp
 	@mkdir -p $(@D)
@@ -35,7 +37,7 @@ $(FLOW_STAMPS)/synth: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE
 	@mkdir -p $(@D)
 	@(echo "defines: $(RTL_DEFINES)"; cat $(filter-out FORCE,$^)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(FLOW_STAMPS)/floorplan: $(FLOW_OUT)/synth.v $(SDC_FILES) flow/setup.tcl $(LEVEL_SETTINGS) tools/hooks/layout.tcl flow/scan.tcl flow/floorplan.tcl flow/regions.tcl flow/pins.tcl flow/power.tcl FORCE
+$(FLOW_STAMPS)/floorplan: $(FLOW_OUT)/synth.v $(SDC_FILES) flow/setup.tcl $(LEVEL_SETTINGS) $(PIN_SOURCE) tools/hooks/layout.tcl flow/scan.tcl flow/floorplan.tcl flow/regions.tcl flow/pins.tcl flow/power.tcl FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/place: $(FLOW_OUT)/floorplan.odb flow/setup.tcl $(LEVEL_SETTINGS) tools/hooks/layout.tcl flow/scan.tcl flow/place.tcl FORCE
 	$(content_stamp)

@@ -9,13 +9,14 @@ source tools/hooks/layout.tcl
 # LEVEL SETTINGS
 # Defaults of every level; a level may change them in flow/settings/LEVEL.tcl and its hold
 # margins in flow/settings/LEVEL_hold.tcl. plan_level names the level whose outline, macros,
-# regions and pins a layout takes.
+# regions and pins a layout takes. pins_from names a routed DEF whose pins a layout takes.
 set plan_level $level
 set scan_order location
 set cts_hold_margin 15
 set route_hold_margin 15
 set eco_hold_margin 10
 set hold_cells {}
+set pins_from ""
 foreach settings [list flow/settings/$level.tcl flow/settings/${level}_hold.tcl] {
   if {[file exists $settings]} { source $settings }
 }

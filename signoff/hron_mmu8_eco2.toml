@@ -1,14 +1,13 @@
 include = ["signoff/hron_mmu8_eco2.limits.toml", "signoff/hron_mmu8_bumps.toml"]
 design = "designs/hron_mmu8_eco2.json"
 
-# The ECO's layout folder and the release 1.3 layout that it starts from; a sign-off of saved
-# layouts gives -D layout=FOLDER -D release=FOLDER.
+# The repaired level's layout folder and the release 1.3 layout whose plan it takes; a sign-off of
+# saved layouts gives -D layout=FOLDER -D release=FOLDER.
 [vars]
 layout = "build/hron_mmu8_eco2"
 release = "build/hron_mmu8_layout2"
 
-# The repaired RTL synthesized with the level's settings is the netlist that the ECO'd layout
-# must equal.
+# The repaired RTL synthesized with the level's settings.
 [files]
 synth = "$layout/synth.v"
 def = "$layout/final.def"
@@ -188,3 +187,48 @@ fails = "bench:run/test=control*"
 name = "write_lost_behind_startup_copy"
 build = "rm -f build/hron_mmu8_eco2/src/applied && make hron_mmu8_eco2-source && patch -d build/hron_mmu8_eco2/src -p1 --fuzz=0 < tests/faults/write_lost_behind_startup_copy.patch"
 fails = "bench:run/test=control*"
+
+# FAULTS OF THE REPAIR
+# Each undoes one change of the repair in a copy made afresh, and the bench test of its case
+# must fail: the table change, TLB invalidate all and snoop cases in the cases run, the BIST
+# start cases in the bist run.
+[[fault]]
+name = "repair_store_table_undone"
+build = "rm -f build/hron_mmu8_eco2/src/applied && make hron_mmu8_eco2-source && patch -d build/hron_mmu8_eco2/src -p1 --fuzz=0 < tests/faults/repair_store_table_undone.patch"
+fails = "bench:run/test=cases*"
+
+[[fault]]
+name = "repair_install_undone"
+build = "rm -f build/hron_mmu8_eco2/src/applied && make hron_mmu8_eco2-source && patch -d build/hron_mmu8_eco2/src -p1 --fuzz=0 < tests/faults/repair_install_undone.patch"
+fails = "bench:run/test=cases*"
+
+[[fault]]
+name = "repair_stale_undone"
+build = "rm -f build/hron_mmu8_eco2/src/applied && make hron_mmu8_eco2-source && patch -d build/hron_mmu8_eco2/src -p1 --fuzz=0 < tests/faults/repair_stale_undone.patch"
+fails = "bench:run/test=cases*"
+
+[[fault]]
+name = "repair_settle_start_undone"
+build = "rm -f build/hron_mmu8_eco2/src/applied && make hron_mmu8_eco2-source && patch -d build/hron_mmu8_eco2/src -p1 --fuzz=0 < tests/faults/repair_settle_start_undone.patch"
+fails = "bench:run/test=bist*"
+
+[[fault]]
+name = "repair_reset_start_undone"
+build = "rm -f build/hron_mmu8_eco2/src/applied && make hron_mmu8_eco2-source && patch -d build/hron_mmu8_eco2/src -p1 --fuzz=0 < tests/faults/repair_reset_start_undone.patch"
+fails = "bench:run/test=bist*"
+
+# FROZEN AGAINST RELEASE 1.3
+# The repaired RTL is laid out anew on the release's plan, so its ports, its pins in their order,
+# its outline and its M8 and M9 supply wiring are the release's; placement and clock tree are new.
+[frozen]
+start = "$release/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "a new layout of the repaired RTL replaces release 1.3 without a change in the parent"
+
+# REPAIR TARGETS
+# The repair adds 48 flops and a few hundred gates, so the repaired level may draw at most 2%
+# more power on the workload than release 1.3 (154.1 mW).
+[[goal]]
+figure = "power_mw"
+max = 157.2
