@@ -77,3 +77,21 @@ hron_mmu8_layout2,setup_slack_ns,0.043095
 hron_mmu8_layout2,synth_cells,78900
 hron_mmu8_layout2,timed_endpoints,140020
 hron_mmu8_layout2,wire_length_um,827302
+hron_mmu_eco1,bench_bist_cycles,5141
+hron_mmu_eco1,bench_cycles,4396
+hron_mmu_eco1,bench_hit_latency_cycles,7
+hron_mmu_eco1,bench_lookup_rate_pct,100
+hron_mmu_eco1,bench_snoop_rate_pct,100
+hron_mmu_eco1,cell_area_um2,11973.3
+hron_mmu_eco1,core_area_um2,35653.4
+hron_mmu_eco1,die_area_um2,36496.4
+hron_mmu_eco1,excepted_endpoints,364
+hron_mmu_eco1,exceptions,16
+hron_mmu_eco1,hold_slack_ns,0.011228
+hron_mmu_eco1,max_delays_ns,12.083
+hron_mmu_eco1,period_ns,0.833
+hron_mmu_eco1,power_mw,123.034
+hron_mmu_eco1,setup_slack_ns,0.081004
+hron_mmu_eco1,synth_cells,62393
+hron_mmu_eco1,timed_endpoints,103894
+hron_mmu_eco1,wire_length_um,615761
