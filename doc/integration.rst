@@ -11,8 +11,11 @@ must keep.
 
 Both levels are signed off as release 1.1 (``hron_mmu`` unchanged since release 1.0),
 release 1.2 of ``hron_mmu8`` adds one register, and release 1.3 is a second layout of release
-1.2 with the same pins and function. What is closed and open is kept in the status of the
-Hron-MMU README. Every figure below names the layout run that it comes from.
+1.2 with the same pins and function. Release 1.4 repairs five functional faults at both
+levels: ``hron_mmu_eco1`` replaces release 1.0 and ``hron_mmu8_eco2`` replaces release 1.3
+for integration, with the same pins, outline and supply pins (section Release 1.4). What is
+closed and open is kept in the status of the Hron-MMU README. Every figure below names the
+layout run that it comes from.
 
 Normal operation
 ----------------
@@ -444,6 +447,55 @@ the eight-thread level). A parent changes only the views.
   ``build/hron_mmu8_layout2/views``. They were read back with no fault at every corner, and
   the 924 pins of the routed layout equal those of release 1.2, shape for shape (``make
   layout2-pins``, record 034).
+
+Release 1.4: repair of both levels
+----------------------------------
+
+Release 1.4 repairs five faults of the RTL that every earlier release carries (Hron-MMU
+design review, rows F1 to F5): an R/C store of a translation made with the old table went
+to the PTEG of the new table, a fill three slots ahead of TLB invalidate all or of a table
+change stayed valid, a snoop of the primary PTEG during the secondary read was lost, and a
+BIST start written just after ``hresetn``, or while ``rst_n`` alone was low, was dropped.
+The interface is unchanged, apart from the rules that the repair now keeps (Hron-MMU
+interface, Resets and Memory test).
+
+=====================  ===========================  ==================================
+Release 1.4 level      Replaces for integration     Plan
+=====================  ===========================  ==================================
+``hron_mmu_eco1``      release 1.0 (``hron_mmu``)   release 1.0's outline, macros and
+                                                    pins, CONTROL unmapped
+``hron_mmu8_eco2``     release 1.3                  release 1.3's outline, macros, pin
+                                                    plan and chain order, CONTROL at
+                                                    0x01C
+=====================  ===========================  ==================================
+
+Each level is a new layout of its repaired RTL, so the ports, pins, pin order, outline, M8
+and M9 supply pins and bump plan are those of the release that it replaces (``[frozen]`` in
+its sign-off configuration, and ``make hron_mmu_eco1-pins`` and ``make hron_mmu8_eco2-pins``,
+which find all 924 pins equal shape for shape). Placement, clock tree, hold buffers and scan
+order are new:
+
+- The tester takes the flop order and inversions from the scan description of the release 1.4
+  views. ``hron_mmu_eco1`` has 16 chains of 1,018 or 1,019 flops, ``hron_mmu8_eco2`` 16 of
+  1,382 or 1,383 flops in tree order, with the ``hclk`` part and ``scan_lockup_13`` at the head
+  of chain 13.
+- A parent timed with earlier views must be timed again with those of release 1.4, and must
+  take the clock and supply figures below.
+
+========================================  =====================  =====================
+Figure (record 040)                       ``hron_mmu_eco1``      ``hron_mmu8_eco2``
+========================================  =====================  =====================
+Setup at SS, func and bist                +81.0 ps               +35.8 ps
+Hold at FF, every mode                    +11.2 ps               +10.4 ps
+Port skew                                 14.8 ps                14.0 ps
+Power on the workload, TT                 123.0 mW               153.7 mW
+Worst static drop, VDD and VSS            1.35% and 1.57%        1.48% and 1.55%
+Parent's share of the drop, VDD and VSS   1.65% and 1.43%        1.52% and 1.45%
+``clk`` clock tree arrival at SS          267.5 ps               279.7 ps
+========================================  =====================  =====================
+
+``make views LEVEL=hron_mmu8_eco2`` and ``make views LEVEL=hron_mmu_eco1`` write the views
+into ``build/LEVEL/views``, with the cell named ``hron_mmu`` as before. Both were read back with no fault at every corner (record 040).
 
 What these notes rest on
 ------------------------

@@ -296,7 +296,8 @@ CONTROL exists at the level ``hron_mmu8`` from release 1.2 on. At ``hron_mmu``,
 and at ``hron_mmu8`` of release 1.1, offset 0x01C is unmapped: it reads zero
 and a write to it is ignored and starts no copy. In the sources, the change of
 release 1.2 maps CONTROL at every value of ``THREADS``, and the sources of
-releases 1.0 and 1.1 leave it unmapped at every value.
+releases 1.0 and 1.1 leave it unmapped at every value. The ``hron_mmu`` level of
+release 1.4 takes the repair without that change.
 
 While the ``clk`` side's copy of CONTROL.inhibit is 1, every response with
 fault code 0 returns WIMG with I set: translated hits, responses after a

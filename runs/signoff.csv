@@ -56,6 +56,27 @@ hron_mmu8_eco1,setup_slack_ns,0.040694
 hron_mmu8_eco1,synth_cells,78900
 hron_mmu8_eco1,timed_endpoints,140020
 hron_mmu8_eco1,wire_length_um,860182
+hron_mmu8_eco2,bench_bist_cycles,5141
+hron_mmu8_eco2,bench_cycles,5755
+hron_mmu8_eco2,bench_hit_latency_cycles,7
+hron_mmu8_eco2,bench_inhibit_hit_latency_cycles,7
+hron_mmu8_eco2,bench_inhibit_lookup_rate_pct,100
+hron_mmu8_eco2,bench_inhibit_snoop_rate_pct,100
+hron_mmu8_eco2,bench_lookup_rate_pct,100
+hron_mmu8_eco2,bench_snoop_rate_pct,100
+hron_mmu8_eco2,cell_area_um2,15250.4
+hron_mmu8_eco2,core_area_um2,41380.3
+hron_mmu8_eco2,die_area_um2,42287.9
+hron_mmu8_eco2,excepted_endpoints,400
+hron_mmu8_eco2,exceptions,16
+hron_mmu8_eco2,hold_slack_ns,0.010357
+hron_mmu8_eco2,max_delays_ns,12.083
+hron_mmu8_eco2,period_ns,0.833
+hron_mmu8_eco2,power_mw,153.686
+hron_mmu8_eco2,setup_slack_ns,0.035831
+hron_mmu8_eco2,synth_cells,78731
+hron_mmu8_eco2,timed_endpoints,140308
+hron_mmu8_eco2,wire_length_um,820906
 hron_mmu8_layout2,bench_bist_cycles,5141
 hron_mmu8_layout2,bench_cycles,5755
 hron_mmu8_layout2,bench_hit_latency_cycles,7
