@@ -89,3 +89,8 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 036_clean_signoff_four_layout2,signoff,43.1,0.0,8.3,0,0,89902,28276,68.8
 037_ci_second_layout,ci,,,,,,,,
 038_release_1_3,signoff,43.1,0.0,8.3,0,0,89902,28276,68.8
+039_repair_as_eco_hron_mmu8_eco2,eco,-571.1,-112891.3,8.4,,,91864,28468,68.8
+039_repair_as_eco_hron_mmu_eco1,eco_routed,-738.5,-164776.0,11.4,,,75835,24553,68.9
+040_repaired_hron_mmu8_eco2,signoff,35.8,0.0,10.4,0,0,90059,28278,68.9
+040_repaired_hron_mmu_eco1,signoff,81.0,0.0,11.2,0,0,75061,24456,69.1
+041_ci_repaired_levels,ci,,,,,,,,
