@@ -94,3 +94,5 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 040_repaired_hron_mmu8_eco2,signoff,35.8,0.0,10.4,0,0,90059,28278,68.9
 040_repaired_hron_mmu_eco1,signoff,81.0,0.0,11.2,0,0,75061,24456,69.1
 041_ci_repaired_levels,ci,,,,,,,,
+042_release_1_4_hron_mmu8_eco2,signoff,35.8,0.0,10.4,0,0,90059,28278,68.9
+042_release_1_4_hron_mmu_eco1,signoff,81.0,0.0,11.2,0,0,75061,24456,69.1
