@@ -500,7 +500,8 @@ A snoop whose filter vector has k bits set needs a walk, which reads the group
 tags of the four TLB sets of each set bit, one set a cycle. Walks run one at a
 time, and a fill's access to the group-tag macro goes ahead of a walk's read.
 With no fill in the way and no R/C store to the PTEG open, the credit pulse
-of a snoop that needs a walk is sampled 16 + 4k cycles after the snoop. The
+of a snoop that needs a walk is sampled 16 + 4k or 17 + 4k cycles after the
+snoop. The
 filter may report an entry that is no longer there. The walk that follows
 costs cycles but changes nothing that can be seen at the ports. A snoop may
 also remove an entry of another PTEG whose group tag is the same (the tag
@@ -536,7 +537,7 @@ then is kept: busy reads as set once it has crossed, and the test begins when
 the clearing ends. The test
 takes under 20,000 ``clk`` cycles. The ``check`` bit makes every macro fail, which shows
 that the fail flags work. It is taken with the start, so a write while the
-test is busy changes nothing.
+test is busy changes BIST_CONTROL but not the running test.
 
 A reset of one domain during the test:
 
