@@ -81,9 +81,16 @@ foreach name [dict get $cones added] {
 }
 
 # NETS OF THE COPIED CONES
-# A cone ends at a register, a macro or a port. An input port is taken after its port buffer.
+# A cone ends at a register, a macro, a port or a net of the release that has the function it
+# needs. An input port is taken after its port buffer.
 proc start_net {start} {
   set block [ord::get_db_block]
+  if {[dict exists $start net]} {
+    set net [$block findNet [dict get $start net]]
+    if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} [dict get $start net]]] }
+    if {$net eq "NULL"} { error "functional_eco: net [dict get $start net] of the release is not in the database" }
+    return $net
+  }
   if {[dict exists $start port]} {
     set net [[$block findBTerm [dict get $start port]] getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]

@@ -8,6 +8,11 @@ a register whose cone differs in structure and reads a new register, because ran
 seldom reach a difference behind a rare enable, such as the write of one queue entry. The
 combinational cells of its fan-in cone in the patched netlist, up to the start points, are
 written out for the ECO stage.
+
+Given the routed release netlist (--reuse), a cone also stops at any net of the release that
+already has the function it needs, and that net is taken instead of a copy. A net that reads a
+new register is never matched, for the same reason as above. Equivalence of the final netlist
+with the RTL stands behind every match.
 """
 import argparse
 import glob
@@ -246,7 +251,37 @@ class Design:
                         names.add(base_name(instance))
         return names
 
-    def cone(self, net):
+    def reads(self, net, names):
+        """Whether the cone of net starts at any of the registers named."""
+        key = ("reads", net)
+        if key in self.memo:
+            return self.memo[key]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if ("reads", current) in self.memo:
+                stack.pop()
+                continue
+            if current not in self.driver:
+                self.memo[("reads", current)] = False
+                stack.pop()
+                continue
+            instance, pin = self.driver[current]
+            if self.is_start(instance, pin):
+                self.memo[("reads", current)] = base_name(instance) in names
+                stack.pop()
+                continue
+            cell, pins = self.instances[instance]
+            inputs = [pins[name] for name in self.functions[cell]["inputs"] if name in pins]
+            missing = [item for item in inputs if ("reads", item) not in self.memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.memo[("reads", current)] = any(self.memo[("reads", item)] for item in inputs)
+            stack.pop()
+        return self.memo[key]
+
+    def cone(self, net, cut=lambda net: False):
         cells = []
         seen = set()
         stack = [net]
@@ -256,7 +291,7 @@ class Design:
                 continue
             seen.add(current)
             instance, pin = self.driver[current]
-            if self.is_start(instance, pin):
+            if self.is_start(instance, pin) or cut(current):
                 continue
             if instance not in cells:
                 cells.append(instance)
@@ -286,6 +321,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--tcl", help="the same as a Tcl dictionary, for the layout tool")
+    parser.add_argument("--reuse", help="the release's routed netlist, whose nets the cones may take")
     args = parser.parse_args()
 
     functions = read_functions(args.platform)
@@ -319,11 +355,37 @@ def main():
             if patched.signature(port) != release.signature(port):
                 outputs.append(port)
 
+    # NETS OF THE RELEASE BY FUNCTION
+    # A logic output is preferred to a buffered copy of it, so that no hold buffer is taken.
+    reuse = {}
+    if args.reuse:
+        routed = Design(args.reuse, functions)
+        for net, (instance, pin) in sorted(routed.driver.items()):
+            if routed.is_start(instance, pin):
+                continue
+            value = routed.signature(net)
+            if value in (0, MASK):
+                continue
+            buffered = re.match(r"(BUF|HB)", routed.instances[instance][0]) is not None
+            if value not in reuse or (reuse[value][1] and not buffered):
+                reuse[value] = (net, buffered)
+
+    matched = {}
+
+    def cut(net):
+        if not reuse or net not in patched.driver or patched.reads(net, new_names):
+            return False
+        value = patched.signature(net)
+        if value in reuse:
+            matched[net] = reuse[value][0]
+            return True
+        return False
+
     result = {"changed": changed, "added": added, "removed": removed, "outputs": outputs, "registers": {}}
     for name in changed + added:
         instance = new_registers[name]
         cell, pins = patched.instances[instance]
-        cone = patched.cone(pins["D"])
+        cone = patched.cone(pins["D"], cut)
         result["registers"][name] = {
             "instance": instance,
             "cell": cell,
@@ -339,7 +401,9 @@ def main():
                 net = pins.get(pin_name)
                 if net is None or net in starts:
                     continue
-                if net in patched.driver:
+                if net in matched:
+                    starts[net] = {"net": matched[net]}
+                elif net in patched.driver:
                     instance, pin = patched.driver[net]
                     if patched.is_start(instance, pin):
                         starts[net] = {"instance": instance, "register": base_name(instance), "pin": pin}
@@ -347,7 +411,9 @@ def main():
                     starts[net] = {"port": net}
         instance = result["registers"][name]["instance"]
         net = patched.instances[instance][1].get("D")
-        if net in patched.driver:
+        if net in matched:
+            starts[net] = {"net": matched[net]}
+        elif net in patched.driver:
             driver, pin = patched.driver[net]
             if patched.is_start(driver, pin):
                 starts[net] = {"instance": driver, "register": base_name(driver), "pin": pin}
@@ -362,6 +428,8 @@ def main():
     print("eco_cones: %d registers differ in structure" % len(restructured))
     print("eco_cones: %d registers changed, %d added, %d removed, %d outputs differ, %d cone cells"
           % (len(changed), len(added), len(removed), len(outputs), cells))
+    if args.reuse:
+        print("eco_cones: %d nets of the release taken in place of copies" % len(set(matched.values())))
     for name in changed + added:
         print("eco_cones: %s %s, cone of %d cells" % ("added" if name in added else "changed", name,
                                                        len(result["registers"][name]["cone"])))
