@@ -40,11 +40,11 @@ early: $(FLOW_OUT)/placed.def
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL)-function
 
-# The whole sign-off of a clean rebuild of the levels in use: release 1.0 of hron_mmu and release
-# 1.3 of hron_mmu8, each on its own pinned thread count side by side, then the repaired level of
-# each, laid out on its release's plan, side by side too, and the four signed off one after the
-# other, with the checks that the command does not make. The own scripts run even when the command fails, and the target
-# fails if any did. Releases 1.1 and 1.2 of hron_mmu8 are superseded and no longer built here.
+# The whole sign-off of a clean rebuild of the levels in use, those of release 1.5. The layouts
+# they rest on are built two at a time, each on its own pinned thread count: releases 1.0 and 1.3,
+# then release 1.4, then release 1.5, whose two levels are signed off one after the other, with
+# the checks that the command does not make. The own scripts run even when the command fails, and
+# the target fails if any did. make signoff-LEVEL signs off any other level once it is built.
 .PHONY: signoff-level
 signoff:
 	status=0; \
@@ -52,13 +52,14 @@ signoff:
 	$(MAKE) gds LEVEL=$(LAYOUT2_LEVEL) > $(BUILD)/layout_$(LAYOUT2_LEVEL).log 2>&1 & layout2=$$!; \
 	$(MAKE) gds LEVEL=hron_mmu || status=1; \
 	wait $$layout2 || { status=1; tail -20 $(BUILD)/layout_$(LAYOUT2_LEVEL).log; }; \
-	$(MAKE) hron_mmu8_eco2 > $(BUILD)/layout_hron_mmu8_eco2.log 2>&1 & eco2=$$!; \
-	$(MAKE) hron_mmu_eco1 > $(BUILD)/layout_hron_mmu_eco1.log 2>&1 || { status=1; tail -20 $(BUILD)/layout_hron_mmu_eco1.log; }; \
+	$(MAKE) gds LEVEL=hron_mmu8_eco2 > $(BUILD)/layout_hron_mmu8_eco2.log 2>&1 & eco2=$$!; \
+	$(MAKE) gds LEVEL=hron_mmu_eco1 > $(BUILD)/layout_hron_mmu_eco1.log 2>&1 || { status=1; tail -20 $(BUILD)/layout_hron_mmu_eco1.log; }; \
 	wait $$eco2 || { status=1; tail -20 $(BUILD)/layout_hron_mmu8_eco2.log; }; \
-	$(MAKE) signoff-level LEVEL=hron_mmu || status=1; \
-	$(MAKE) signoff-layout2 || status=1; \
-	$(MAKE) signoff-hron_mmu8_eco2 || status=1; \
-	$(MAKE) signoff-hron_mmu_eco1 || status=1; \
+	$(MAKE) gds LEVEL=hron_mmu8_eco3 > $(BUILD)/layout_hron_mmu8_eco3.log 2>&1 & eco3=$$!; \
+	$(MAKE) gds LEVEL=hron_mmu_eco2 > $(BUILD)/layout_hron_mmu_eco2.log 2>&1 || { status=1; tail -20 $(BUILD)/layout_hron_mmu_eco2.log; }; \
+	wait $$eco3 || { status=1; tail -20 $(BUILD)/layout_hron_mmu8_eco3.log; }; \
+	$(MAKE) signoff-hron_mmu8_eco3 || status=1; \
+	$(MAKE) signoff-hron_mmu_eco2 || status=1; \
 	exit $$status
 
 # The eight-thread level is signed off on six jobs, to stay within the machine's memory.
@@ -77,6 +78,7 @@ signoff-level: gds
 ECO_FROZEN := $(shell find rtl tb model sim constraints -type f | sort)
 CONTROL_PATCHES := eco/01_control_rtl.patch eco/02_control_model.patch eco/03_control_bench.patch eco/04_control_bench.patch
 REPAIR_PATCHES := eco/05_repair_rtl.patch eco/06_repair_bench.patch
+SNOOP_PATCHES := eco/07_snoop_rtl.patch
 
 define source_copy
 $(1)/applied: $(2) $(ECO_FROZEN)
@@ -101,9 +103,12 @@ REPAIR4_SRC := $(BUILD)/hron_mmu_eco1/src
 $(eval $(call source_copy,$(ECO_SRC),$(CONTROL_PATCHES)))
 $(eval $(call source_copy,$(ECO2_SRC),$(CONTROL_PATCHES) $(REPAIR_PATCHES)))
 $(eval $(call source_copy,$(REPAIR4_SRC),$(REPAIR_PATCHES)))
+$(eval $(call source_copy,$(BUILD)/hron_mmu8_eco3/src,$(CONTROL_PATCHES) $(REPAIR_PATCHES) $(SNOOP_PATCHES)))
+$(eval $(call source_copy,$(BUILD)/hron_mmu_eco2/src,$(REPAIR_PATCHES) $(SNOOP_PATCHES)))
 
 .PHONY: eco-source
-eco-source: $(ECO_SRC)/applied $(ECO2_SRC)/applied $(REPAIR4_SRC)/applied
+eco-source: $(ECO_SRC)/applied $(ECO2_SRC)/applied $(REPAIR4_SRC)/applied $(BUILD)/hron_mmu8_eco3/src/applied \
+  $(BUILD)/hron_mmu_eco2/src/applied
 
 # The ECO stage on the routed release database: the registers whose next state changed are
 # found by comparing the two synthesized netlists, and their cones are copied into a copy of
@@ -236,7 +241,7 @@ ci-layout2:
 define repaired_level
 .PHONY: $(1) $(1)-source $(1)-checks $(1)-xcheck $(1)-pins signoff-$(1) ci-$(1)
 $(1):
-	$$(MAKE) gds LEVEL=$(2)
+	$$(MAKE) $(if $(3),$(2),gds LEVEL=$(2))
 	$$(MAKE) gds LEVEL=$(1)
 
 $(1)-source: $(BUILD)/$(1)/src/applied
@@ -274,6 +279,38 @@ endef
 
 $(eval $(call repaired_level,hron_mmu8_eco2,hron_mmu8_layout2))
 $(eval $(call repaired_level,hron_mmu_eco1,hron_mmu))
+
+# SNOOP REPAIR BY ECO
+# The ECO stage of the snoop repair on release 1.4's routed databases, into build/eco_NAME. The
+# registers whose next state changed between the two synthesized netlists take copies of their
+# new cones, and a cone takes any net of the release that already has the function it needs.
+# It missed setup by 1,105 ps on hron_mmu8_eco3 and stopped at the scan chains on hron_mmu_eco2
+# (record 043), so the levels of release 1.5 are laid out anew, and these targets stay outside
+# make signoff and CI. Arguments: level, release level, prefix of the new cells.
+define eco_attempt
+.PHONY: eco-$(1)
+eco-$(1): $(BUILD)/eco_$(1)/final.odb
+
+$(BUILD)/eco_$(1)/cones.json: $(BUILD)/$(2)/synth.v $(BUILD)/$(1)/synth.v $(BUILD)/$(2)/final.odb scripts/eco_cones.py
+	@mkdir -p $(BUILD)/eco_$(1)
+	python3 scripts/eco_cones.py $(BUILD)/$(2)/synth.v $(BUILD)/$(1)/synth.v --reuse $(BUILD)/$(2)/final.v --platform $$(PLATFORM_DIR) \
+	  --out $$@ --tcl $(BUILD)/eco_$(1)/cones.tcl > $(BUILD)/eco_$(1)/cones.log
+	@grep -v "^eco_cones: changed\|^eco_cones: added" $(BUILD)/eco_$(1)/cones.log
+
+$(BUILD)/eco_$(1)/final.odb: $(BUILD)/eco_$(1)/cones.json $(BUILD)/$(2)/final.odb flow/functional_eco.tcl flow/setup.tcl \
+  flow/scan.tcl tools/hooks/layout.tcl flow/settings/$(1).tcl
+	@mkdir -p $(BUILD)/eco_$(1)/logs $(BUILD)/eco_$(1)/reports
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/eco_$(1) FLOW_THREADS=$(if $(filter hron_mmu8%,$(1)),7,8) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	FLOW_MODES="$$(FLOW_MODES)" FLOW_ECO_START=$(BUILD)/$(2)/final.odb FLOW_ECO_CONES=$(BUILD)/eco_$(1)/cones.tcl FLOW_ECO_PREFIX=$(3) \
+	$$(LAYOUT) -exit flow/functional_eco.tcl > $(BUILD)/eco_$(1)/logs/functional_eco.log 2>&1 || (tail -30 $(BUILD)/eco_$(1)/logs/functional_eco.log; exit 1)
+	@grep -h "^functional_eco\|^$(3)" $(BUILD)/eco_$(1)/logs/functional_eco.log | grep -v "removed \|behind\|moved from" || true
+endef
+
+$(eval $(call eco_attempt,hron_mmu8_eco3,hron_mmu8_eco2,eco3))
+$(eval $(call eco_attempt,hron_mmu_eco2,hron_mmu_eco1,eco2))
+
+$(eval $(call repaired_level,hron_mmu8_eco3,hron_mmu8_eco2,chain))
+$(eval $(call repaired_level,hron_mmu_eco2,hron_mmu_eco1,chain))
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -27,8 +27,8 @@ for level in hron_mmu8 hron_mmu; do
 done
 
 # FUNCTION OF THE PATCHED COPIES: lock, design and bench of release 1.3's copy and of the
-# repaired copies of both levels
-for level in hron_mmu8_eco1 hron_mmu8_eco2 hron_mmu_eco1; do
+# repaired copies of both levels in releases 1.4 and 1.5
+for level in hron_mmu8_eco1 hron_mmu8_eco2 hron_mmu_eco1 hron_mmu8_eco3 hron_mmu_eco2; do
   step function-$level bash -c "make eco-source && signoff run signoff/$level.toml -j 8 --only lock,design,bench --out build/signoff/ci-function-$level"
 done
 
@@ -38,6 +38,8 @@ step xcheck-hron_mmu env DESIGN_JSON=design.json bash tests/xcheck.sh --self-tes
 step xcheck-hron_mmu8_eco1 env DESIGN_JSON=designs/hron_mmu8_eco1.json bash tests/xcheck.sh --self-test
 step xcheck-hron_mmu8_eco2 env DESIGN_JSON=designs/hron_mmu8_eco2.json bash tests/xcheck.sh --self-test
 step xcheck-hron_mmu_eco1 env DESIGN_JSON=designs/hron_mmu_eco1.json bash tests/xcheck.sh --self-test
+step xcheck-hron_mmu8_eco3 env DESIGN_JSON=designs/hron_mmu8_eco3.json bash tests/xcheck.sh --self-test
+step xcheck-hron_mmu_eco2 env DESIGN_JSON=designs/hron_mmu_eco2.json bash tests/xcheck.sh --self-test
 
 # FLOWS AT FULL SIZE THROUGH DETAILED ROUTING, WITH THEIR CHECKS
 # The layouts that the repair ECOs start from, side by side, each on its own pinned thread
@@ -61,23 +63,25 @@ flows() {
 step flows flows
 
 # REPAIRED LEVELS THROUGH DETAILED ROUTING, SIDE BY SIDE, on the plans of the releases that CI
-# has routed, with their checks and the pins compared with the releases'
+# has routed, with their checks and the pins compared with the releases': release 1.4, then
+# release 1.5 on release 1.4. Arguments: the eight-thread and the four-thread level.
 repaired() {
   local started=$SECONDS
-  make ci-hron_mmu8_eco2 > build/ci_hron_mmu8_eco2.log 2>&1 &
+  make ci-$1 > build/ci_$1.log 2>&1 &
   local eight=$!
-  make ci-hron_mmu_eco1 > build/ci_hron_mmu_eco1.log 2>&1
+  make ci-$2 > build/ci_$2.log 2>&1
   local four=$?
   wait $eight
   local status=$?
-  for level in hron_mmu8_eco2 hron_mmu_eco1; do
+  for level in "$@"; do
     echo "--- ci-flow $level"
     grep -h "^floorplan: \|^place \|^cts \|^global_route \|^route \|^eco \|^final \|^scan_order\|^hold_census\|^pin_table\|PASS\|FAIL\|as it must" build/ci_$level.log
   done
   echo "repaired levels: $((SECONDS - started)) s"
   [ $four -eq 0 ] && [ $status -eq 0 ]
 }
-step repaired repaired
+step repaired-1.4 repaired hron_mmu8_eco2 hron_mmu_eco1
+step repaired-1.5 repaired hron_mmu8_eco3 hron_mmu_eco2
 
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${names[*]}"
