@@ -41,7 +41,25 @@
    logic       walk_go;
    // A snoop waiting for its probe is first taken into a candidate register with its vector,
    // and probed from there when the macro port is free and no update of its word is open.
-@@ -459,7 +468,7 @@
+@@ -293,9 +302,14 @@
+   logic              op_free;
+ 
+   // Entries that need a walk are not probed while a probe result is arriving, since that
+-  // result may start the one walk. The cycle of filter_clear is excluded as well, because a
+-  // walk starting then would take clear_vector from the walk whose clear is still to come.
+-  assign walk_free = ~walk_busy & ~probe_data_stage & ~probe_result_stage & ~clear_open & ~filter_clear;
++  // result may start the one walk. The probe of a snoop outside the table starts none, so it
++  // does not hold them back. The cycle of filter_clear is excluded as well, because a walk
++  // starting then would take clear_vector from the walk whose clear is still to come.
++  logic probe_may_walk;
++
++  assign probe_may_walk = (probe_data_stage & ~snoop_outside[probe_entry_data])
++                          | (probe_result_stage & ~snoop_outside[probe_entry_result]);
++  assign walk_free = ~walk_busy & ~probe_may_walk & ~clear_open & ~filter_clear;
+   assign op_free = ~sweeping & ~sweep_go & ~fill_write_stage & ~fill_start & ~clear_write_go & ~clear_read_go;
+ 
+   logic candidate_stuck;                       // needs the walk, which is not free
+@@ -459,7 +473,7 @@
    logic [2:0] walk_start_entry;
  
    always_ff @(posedge clk) begin
@@ -50,7 +68,7 @@
      walk_vector <= read_data;
      walk_start_entry <= probe_entry_data;
      walk_index <= snoop_pteg_index[probe_entry_data][10:0];
-@@ -538,7 +547,7 @@
+@@ -538,7 +552,7 @@
        else begin
          case (snoop_state[entry])
            SNOOP_FREE: begin
@@ -59,7 +77,7 @@
                snoop_state[entry] <= SNOOP_PROBE;
                snoop_needs_walk[entry] <= 1'b0;
              end
-@@ -585,9 +594,10 @@
+@@ -585,9 +599,10 @@
  
    always_ff @(posedge clk) begin
      for (int entry = 0; entry < SNOOPS; entry++) begin
@@ -71,7 +89,7 @@
        end
        if (walk_done && walk_entry == 3'(entry)) begin
          snoop_stores[entry] <= walk_stores;
-@@ -644,7 +654,9 @@
+@@ -644,7 +659,9 @@
    credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
      credits_owed + snoops_held + 4'(port_valid) <= 4'(SNOOP_CREDITS));
    arrival_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
