@@ -577,11 +577,12 @@ and the undone repairs are faults of the sign-off configurations.
        is credited at once, even while an R/C store to that line, queued before the change,
        is still open. Software that takes the credit as the end of its write can then read
        C back as clear.
-     - low
-     - None in this repair, whose scope is the five faults. The interface states the
-       behaviour (Snoops, and the outcomes table for the current table only), and the
-       README lists it as a known limit.
-     - none
+     - high
+     - Release 1.5 (``eco/07_snoop_rtl.patch``): a snoop outside the table that arrives
+       while any R/C store is open takes a snoop entry, walks nothing, and is credited once
+       the stores to its line that its probe finds are acknowledged.
+     - ``outside_snoop_store_held`` and ``outside_snoop_ack_held`` in ``+test=cases``;
+       fault ``snoop_outside_undone``
    * - P2
      - The comment on the copy of base and size said that it keeps the old values for the
        change cycle and eight more. It keeps them one cycle longer than the last old
@@ -597,3 +598,63 @@ and the undone repairs are faults of the sign-off configurations.
      - The repaired RTL is laid out anew on each release's plan, with its pins, outline and
        supply wiring held by ``[frozen]``.
      - records 039 and 040; sign-off of both repaired levels
+
+Snoop repair review
+-------------------
+
+Release 1.5 repairs P1 (``eco/07_snoop_rtl.patch``). The change was reviewed against the
+specification by a reviewer who wrote none of it, on the RTL of both levels and in a unit
+testbench of the snoop filter that is not part of the project. The reviewer found no credit
+lost or doubled, no store missed between a snoop's arrival and its probe, no walk or removal
+by a snoop outside the table, no unknown value escaping from the entry flags, and no hang in
+the memory test's drain, a reset, the filter clearing or a table change while such a snoop
+waits. The bench tests of the repair were written from the specification by another author.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - With any R/C store open, snoops outside the table at one every three cycles or faster
+       take a probe slot each and keep the walk from being free, so a snoop inside the table
+       that needs the walk waits as long as the stream lasts.
+     - medium
+     - The probe of a snoop outside the table starts no walk, so it no longer counts against
+       the walk (``probe_may_walk``).
+     - the reviewer's unit testbench (a needs-walk snoop walked at cycle 3,797 to 7,506
+       behind streams of one per one to three cycles, and at 1,529 behind slower ones);
+       no bench test
+   * - S2
+     - After a table change or TLB invalidate all, a snoop outside the table that arrives
+       while any R/C store is open waits for the 256-cycle clearing of the filter, like a
+       snoop inside the table, about 258 cycles against 2 before.
+     - low
+     - Kept, since probes wait for the clearing. The interface states the latencies
+       (Snoops).
+     - none in the bench; the first draft of the bench tests saw 254 cycles
+   * - S3
+     - Every snoop that is not own may now keep its credit until a store is acknowledged,
+       including one that L2 has not taken, or that waits at the head of the queue for an L2
+       read of its PTEG.
+     - low
+     - The interface now also forbids L2 to wait for a snoop credit before it takes a store
+       or answers a read (R/C stores).
+     - none; a rule for the parent
+   * - S4
+     - The bench tests check that the snoop outside the table removed nothing by a later hit
+       in the new table, whose entry shares only the index bits with the snooped line, so a
+       snoop that walked by mistake would most likely still leave it.
+     - low
+     - Listed as a weakness of the tests. They also cover one offset, one seed and one store
+       per line.
+     - ``outside_snoop_store_held``, ``outside_snoop_ack_held``
+   * - S5
+     - The protocol models do not model a table, so the new rule is not model-checked.
+     - low
+     - Listed; the models stand for the rules inside one table.
+     - none

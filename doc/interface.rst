@@ -190,9 +190,11 @@ Once high, ``rc_valid`` stays high with the same ``rc_id``, ``rc_addr``,
 ``rc_data`` and ``rc_strb`` until L2 takes the store, or until ``rst_n``. L2
 acknowledges every store exactly once, in any order. It must acknowledge a
 store once the store is ordered, and must never wait for a snoop to be sent
-or credited before it does so. A unit waits for acknowledgements before it
-returns some snoop credits, so two units that each waited for the other's
-credit would hang.
+or credited before it does so, nor before it takes a store or answers an L2
+read, because a store can wait at the head of the queue for a read of its
+PTEG. A unit waits for acknowledgements before it returns the credit of any
+snoop that is not own while an R/C store to its line is open, so two units
+that each waited for the other's credit would hang.
 
 Snoops (east)
 ~~~~~~~~~~~~~
@@ -456,10 +458,10 @@ Snoop of a PTEG and a reload of it          A request accepted after the snoop's
                                             refetches when needed.
 Snoop of a PTEG and a fill of it            As above, at every offset between the snoop
                                             and the fill.
-Snoop and an R/C store of the same PTEG     The store is still sent. For a PTEG of the
-                                            current table, the credit returns only after
-                                            every R/C store to that PTEG that was queued
-                                            or sent before it is acknowledged.
+Snoop and an R/C store of the same PTEG     The store is still sent. Unless the snoop is
+                                            own, the credit returns only after every R/C
+                                            store to that PTEG that was queued or sent
+                                            before it is acknowledged.
 Reload and an R/C store of its PTEG         The reload's L2 read is not sent while an R/C
                                             store to the same PTEG is queued or
                                             unacknowledged.
@@ -477,12 +479,12 @@ First access after each reset               See Resets.
 Snoops
 ------
 
-A snoop with ``snp_own`` set, or whose line lies outside the table (below the
-base or at or above base + 2^(18+n) bytes), is credited with no effect. This
-holds for a line of an earlier table too, even while an R/C store to it that
-was queued before the table changed is still open, so the credit of such a
-snoop does not order the store. Any
-other snoop removes every TLB entry that was loaded from that PTEG and stops
+A snoop with ``snp_own`` set is credited with no effect. A snoop whose line
+lies outside the table (below the base or at or above base + 2^(18+n) bytes)
+removes nothing, and is credited once every R/C store to its line that was
+queued or sent before it has been acknowledged. This holds for a line of an
+earlier table too, because a translation of that table still sends its stores
+there. Any other snoop removes every TLB entry that was loaded from that PTEG and stops
 any reload of it from installing the contents it read before the snoop; such a
 reload reads the PTEG again before it answers. Its credit is returned when
 that is done, when the requests that were in the pipeline at the last removal
@@ -496,6 +498,10 @@ snooped write removed.
 A snoop that finds no entry for its PTEG in the snoop filter returns its
 credit within 8 cycles, so the unit takes one snoop per cycle with the 8
 credits while no snoop needs a walk and no R/C store to its PTEG is open.
+A snoop outside the table is credited within 2 cycles while no R/C store is
+open, and otherwise as a snoop that finds no entry. Both wait for the
+256-cycle clearing of the filter that follows a table change or TLB
+invalidate all.
 A snoop whose filter vector has k bits set needs a walk, which reads the group
 tags of the four TLB sets of each set bit, one set a cycle. Walks run one at a
 time, and a fill's access to the group-tag macro goes ahead of a walk's read.

@@ -142,7 +142,9 @@ model note). Their effect at the ports is in the interface note.
   with stale bits between sweeps.
 - A snoop's credit returns when its walk is done, when the lookups that were in
   the pipeline at its last clear have passed cycle 6, and when every R/C store
-  to its PTEG that was queued or sent is acknowledged. R/C stores are never
+  to its PTEG that was queued or sent is acknowledged. A snoop outside the
+  table walks nothing, but while any R/C store is open it takes an entry and
+  its probe finds the stores to its line, which may belong to an earlier table. R/C stores are never
   cancelled: each writes only the byte of R or of C, so it cannot overwrite a
   rewritten PTE, and a change bit that the core has relied on always reaches
   memory.
@@ -429,7 +431,10 @@ The frozen RTL, bench and scripts stay as they are, and make still rebuilds the 
   the ECO'd netlist with the patched RTL proves the result.
 - Copy. ``flow/functional_eco.tcl`` takes the fill out, copies each changed register's
   combinational cone up to its start points into the database, connects it to the
-  register's ``D``, and removes the gates of the old cone that drive nothing.
+  register's ``D``, and removes the gates of the old cone that drive nothing. Given the
+  routed netlist (``--reuse``), ``eco_cones.py`` also stops a cone at any net of the release
+  that already has the function it needs, by the same random values, unless the net reads a
+  new register.
 - Place. A new gate starts at the mean of the cells that it connects to, a new flop at the
   mean of its fan-in, and both are legalized with every start cell held.
 - Clock and scan. A new flop hangs on the nearest leaf of its own clock's tree that no clock
@@ -462,7 +467,11 @@ the lockup latch on the chain that holds the ``hclk`` part), since only those en
 The stage suits a change of a few registers and shallow cones. It copies every changed
 cone whole, up to register outputs, ports and macro outputs, and places the copy at the mean
 of its connections, so a wide change with deep cones cannot close: the repair below, as an
-ECO, copied about 1,900 cells and missed setup by 600 to 740 ps (record 039).
+ECO, copied about 1,900 cells and missed setup by 600 to 740 ps (record 039). Nor can a
+change of a load enable that many registers share. The snoop repair of release 1.5 changes
+the enable of 616 snoop entry bits, and each bit took a copy of its multiplexer behind an
+unbuffered copy of the enable. With the release's nets taken wherever they had the function,
+it still copied 778 cells and missed setup by 1,105 ps (record 043).
 
 Repaired levels
 ---------------
@@ -506,6 +515,19 @@ BIST start during ``rst_n``            The start's acknowledge rises only out of
 
 The copy of base and size adds 43 flops without reset and a four-bit counter, and the
 start adds one flop.
+
+The snoop repair of release 1.5 (``eco/07_snoop_rtl.patch``) applies on top of it at both
+levels. ``hron_mmu8_eco3`` and ``hron_mmu_eco2`` are laid out anew with the settings of
+``hron_mmu8_eco2`` and ``hron_mmu_eco1``, so their ports, pins, pin order, outline and M8
+and M9 supply wiring are release 1.4's, and ``[frozen]`` holds them against it. A snoop
+outside the table that arrives while any R/C store is open takes a free snoop entry instead
+of its credit. Its entry carries a flag that makes the probe result read as an empty vector,
+so it walks nothing, and its credit waits for the stores that the probe finds to its line,
+as a snoop inside the table does. With no R/C store open it is credited at once, as before.
+The probe reads the filter word at the line's index bits, which takes a probe slot and
+changes nothing. Such a probe starts no walk, so it does not hold back the probe of a snoop
+that needs one. The repair adds eight flops without reset and one gate on the filter's read
+path.
 
 Eight-thread level
 ------------------
