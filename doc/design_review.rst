@@ -626,9 +626,9 @@ waits. The bench tests of the repair were written from the specification by anot
      - medium
      - The probe of a snoop outside the table starts no walk, so it no longer counts against
        the walk (``probe_may_walk``).
-     - the reviewer's unit testbench (a needs-walk snoop walked at cycle 3,797 to 7,506
-       behind streams of one per one to three cycles, and at 1,529 behind slower ones);
-       no bench test
+     - the reviewer's unit testbench, before the fix (a needs-walk snoop walked at cycle
+       3,797 to 7,506 behind streams of one snoop every one to three cycles, and at 1,529
+       behind slower ones); no bench test
    * - S2
      - After a table change or TLB invalidate all, a snoop outside the table that arrives
        while any R/C store is open waits for the 256-cycle clearing of the filter, like a
@@ -636,7 +636,8 @@ waits. The bench tests of the repair were written from the specification by anot
      - low
      - Kept, since probes wait for the clearing. The interface states the latencies
        (Snoops).
-     - none in the bench; the first draft of the bench tests saw 254 cycles
+     - none in the bench; a check that a draft of the bench tests dropped saw 254 cycles
+       with an earlier form of the repair
    * - S3
      - Every snoop that is not own may now keep its credit until a store is acknowledged,
        including one that L2 has not taken, or that waits at the head of the queue for an L2
