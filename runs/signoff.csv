@@ -77,6 +77,27 @@ hron_mmu8_eco2,setup_slack_ns,0.035831
 hron_mmu8_eco2,synth_cells,78731
 hron_mmu8_eco2,timed_endpoints,140308
 hron_mmu8_eco2,wire_length_um,820906
+hron_mmu8_eco3,bench_bist_cycles,5141
+hron_mmu8_eco3,bench_cycles,5755
+hron_mmu8_eco3,bench_hit_latency_cycles,7
+hron_mmu8_eco3,bench_inhibit_hit_latency_cycles,7
+hron_mmu8_eco3,bench_inhibit_lookup_rate_pct,100
+hron_mmu8_eco3,bench_inhibit_snoop_rate_pct,100
+hron_mmu8_eco3,bench_lookup_rate_pct,100
+hron_mmu8_eco3,bench_snoop_rate_pct,100
+hron_mmu8_eco3,cell_area_um2,15263
+hron_mmu8_eco3,core_area_um2,41380.3
+hron_mmu8_eco3,die_area_um2,42287.9
+hron_mmu8_eco3,excepted_endpoints,400
+hron_mmu8_eco3,exceptions,16
+hron_mmu8_eco3,hold_slack_ns,0.008501
+hron_mmu8_eco3,max_delays_ns,12.083
+hron_mmu8_eco3,period_ns,0.833
+hron_mmu8_eco3,power_mw,153.874
+hron_mmu8_eco3,setup_slack_ns,0.071909
+hron_mmu8_eco3,synth_cells,78195
+hron_mmu8_eco3,timed_endpoints,140356
+hron_mmu8_eco3,wire_length_um,876883
 hron_mmu8_layout2,bench_bist_cycles,5141
 hron_mmu8_layout2,bench_cycles,5755
 hron_mmu8_layout2,bench_hit_latency_cycles,7
@@ -116,3 +137,21 @@ hron_mmu_eco1,setup_slack_ns,0.081004
 hron_mmu_eco1,synth_cells,62393
 hron_mmu_eco1,timed_endpoints,103894
 hron_mmu_eco1,wire_length_um,615761
+hron_mmu_eco2,bench_bist_cycles,5141
+hron_mmu_eco2,bench_cycles,4396
+hron_mmu_eco2,bench_hit_latency_cycles,7
+hron_mmu_eco2,bench_lookup_rate_pct,100
+hron_mmu_eco2,bench_snoop_rate_pct,100
+hron_mmu_eco2,cell_area_um2,12063.5
+hron_mmu_eco2,core_area_um2,35653.4
+hron_mmu_eco2,die_area_um2,36496.4
+hron_mmu_eco2,excepted_endpoints,364
+hron_mmu_eco2,exceptions,16
+hron_mmu_eco2,hold_slack_ns,0.012344
+hron_mmu_eco2,max_delays_ns,12.083
+hron_mmu_eco2,period_ns,0.833
+hron_mmu_eco2,power_mw,123.207
+hron_mmu_eco2,setup_slack_ns,0.056743
+hron_mmu_eco2,synth_cells,64173
+hron_mmu_eco2,timed_endpoints,103942
+hron_mmu_eco2,wire_length_um,624068
