@@ -13,8 +13,10 @@ Both levels are signed off as release 1.1 (``hron_mmu`` unchanged since release 
 release 1.2 of ``hron_mmu8`` adds one register, and release 1.3 is a second layout of release
 1.2 with the same pins and function. Release 1.4 repairs five functional faults at both
 levels: ``hron_mmu_eco1`` replaces release 1.0 and ``hron_mmu8_eco2`` replaces release 1.3
-for integration, with the same pins, outline and supply pins (section Release 1.4). What is
-closed and open is kept in the status of the Hron-MMU README. Every figure below names the
+for integration, with the same pins, outline and supply pins (section Release 1.4). Release
+1.5 repairs a sixth fault at both levels: ``hron_mmu_eco2`` and ``hron_mmu8_eco3`` replace
+the two levels of release 1.4, again with the same pins, outline and supply pins (section
+Release 1.5). What is closed and open is kept in the status of the Hron-MMU README. Every figure below names the
 layout run that it comes from.
 
 Normal operation
@@ -496,6 +498,51 @@ Parent's share of the drop, VDD and VSS   1.65% and 1.43%        1.52% and 1.45%
 
 ``make views LEVEL=hron_mmu8_eco2`` and ``make views LEVEL=hron_mmu_eco1`` write the views
 into ``build/LEVEL/views``, with the cell named ``hron_mmu`` as before. Both were read back with no fault at every corner (record 040).
+
+Release 1.5: snoop repair of both levels
+----------------------------------------
+
+Release 1.5 repairs a fault that releases 1.0 to 1.4 carry (Hron-MMU design review, row P1).
+After a table change, a snoop of a line of the old table was credited at once while an R/C
+store to that line was still open, so software that took the credit as the end of its
+write could read C back as clear. Such a snoop now removes nothing and is credited once the
+R/C stores to its line that were queued or sent before it are acknowledged (Hron-MMU
+interface, Snoops). L2 must take stores and answer reads without waiting for a snoop credit,
+because nearly every snoop may now wait for a store (Hron-MMU interface, R/C stores).
+
+=====================  ===========================  ==================================
+Release 1.5 level      Replaces for integration     Plan
+=====================  ===========================  ==================================
+``hron_mmu_eco2``      ``hron_mmu_eco1``            release 1.4's outline, macros and
+                                                    pins, CONTROL unmapped
+``hron_mmu8_eco3``     ``hron_mmu8_eco2``           release 1.4's outline, macros, pin
+                                                    plan and chain order, CONTROL at
+                                                    0x01C
+=====================  ===========================  ==================================
+
+Each level is a new layout, so ports, pins, pin order, outline, M8 and M9 supply pins and
+bump plan are release 1.4's (``[frozen]``, and ``make hron_mmu_eco2-pins`` and ``make
+hron_mmu8_eco3-pins``, which find all 924 pins equal shape for shape), while placement, clock
+tree, hold buffers and scan order are new. The tester takes the flop order from the scan
+description of the release 1.5 views: ``hron_mmu_eco2`` has 16 chains of 1,019 or 1,020
+flops, ``hron_mmu8_eco3`` 16 of 1,382 or 1,383 flops in tree order, with the ``hclk`` part
+at the head of chain 13. A parent timed with earlier views must be timed again.
+
+========================================  =====================  =====================
+Figure (record 044)                       ``hron_mmu_eco2``      ``hron_mmu8_eco3``
+========================================  =====================  =====================
+Setup at SS, func and bist                +56.7 ps               +71.9 ps
+Hold at FF, every mode                    +12.3 ps               +8.5 ps
+Port skew                                 10.2 ps                13.1 ps
+Power on the workload, TT                 123.2 mW               153.9 mW
+Worst static drop, VDD and VSS            1.35% and 1.58%        1.48% and 1.55%
+Parent's share of the drop, VDD and VSS   1.65% and 1.42%        1.52% and 1.45%
+``clk`` clock tree arrival at SS          266.4 ps               274.0 ps
+========================================  =====================  =====================
+
+``make views LEVEL=hron_mmu8_eco3`` and ``make views LEVEL=hron_mmu_eco2`` write the views into
+``build/LEVEL/views``, with the cell named ``hron_mmu`` as before. Both were read back with no
+fault at every corner (record 044).
 
 What these notes rest on
 ------------------------

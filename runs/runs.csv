@@ -96,3 +96,9 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 041_ci_repaired_levels,ci,,,,,,,,
 042_release_1_4_hron_mmu8_eco2,signoff,35.8,0.0,10.4,0,0,90059,28278,68.9
 042_release_1_4_hron_mmu_eco1,signoff,81.0,0.0,11.2,0,0,75061,24456,69.1
+043_eco_hron_mmu8_eco3,eco,-1105.4,-177442.0,10.5,,,91038,28394,68.6
+043_layout_hron_mmu8_eco3,final,68.0,0.0,8.8,0,0,89201,28291,68.4
+043_layout_hron_mmu_eco2,final,48.1,0.0,12.5,0,0,76708,24546,68.8
+044_signoff_hron_mmu8_eco3,signoff,71.9,0.0,8.5,0,0,89168,28291,68.4
+044_signoff_hron_mmu_eco2,signoff,56.7,0.0,12.3,0,0,76683,24546,68.8
+045_ci_release_1_5,ci,,,,,,,,
