@@ -298,10 +298,11 @@ L2
 - L2 returns exactly four beats for each PTEG read, in any order, and may interleave the
   beats of different engines. The response has no ready.
 - L2 acknowledges every R/C store exactly once, in any order, once the store is ordered. It
-  must never wait for a snoop to be sent or credited before it does so. The unit holds some
-  snoop credits until its R/C stores to the same PTEG are acknowledged, so two units that
-  each waited for the other would hang.
-- ``rc_ready`` never depends on snoop credits.
+  must never wait for a snoop to be sent or credited before it does so. The unit holds the
+  credit of every snoop that is not own, in the table or outside it, until its R/C stores to
+  the same line are acknowledged, so two units that each waited for the other would hang.
+- ``rc_ready`` and the answers to PTEG reads never depend on snoop credits, because a store
+  can wait at the head of the queue for a read of its PTEG.
 
 Snoop sender
 ~~~~~~~~~~~~
