@@ -196,7 +196,7 @@ ci-eco1:
 # hold margins derived from sign-off's extraction. make gds LEVEL=hron_mmu8_layout2 builds it.
 LAYOUT2_LEVEL := hron_mmu8_layout2
 LAYOUT2_OUT := $(BUILD)/$(LAYOUT2_LEVEL)
-.PHONY: layout2-checks layout2-xcheck layout2-pins signoff-layout2 ci-layout2
+.PHONY: layout2-checks layout2-xcheck layout2-pins signoff-layout2 ci-layout2 ci-layout2-checks
 
 # The checks that sign-off does not make: the four-state reset check of the patched RTL, the
 # scan flush of every chain, the floorplan against release 1.1's plan, equivalence with the
@@ -229,7 +229,11 @@ signoff-layout2:
 # Through detailed routing, with the router checks, the early sign-off of its placement and the
 # own checks; the pins are compared once the ECO of release 1.2 is built beside it.
 ci-layout2:
-	$(MAKE) ci-flow LEVEL=$(LAYOUT2_LEVEL)
+	$(MAKE) final LEVEL=$(LAYOUT2_LEVEL)
+	$(MAKE) ci-layout2-checks
+
+ci-layout2-checks:
+	$(MAKE) ci-checks LEVEL=$(LAYOUT2_LEVEL)
 	$(MAKE) hold-census LEVEL=$(LAYOUT2_LEVEL)
 
 # REPAIRED LEVELS
@@ -239,7 +243,7 @@ ci-layout2:
 # release that it takes its plan from is built. The ECO stage of commit 3224a50 missed setup by
 # 600 ps and more on these changes. Arguments: level, release level.
 define repaired_level
-.PHONY: $(1) $(1)-source $(1)-checks $(1)-xcheck $(1)-pins signoff-$(1) ci-$(1)
+.PHONY: $(1) $(1)-source $(1)-checks $(1)-xcheck $(1)-pins signoff-$(1) ci-$(1) ci-$(1)-checks
 $(1):
 	$$(MAKE) $(if $(3),$(2),gds LEVEL=$(2))
 	$$(MAKE) gds LEVEL=$(1)
@@ -273,7 +277,11 @@ signoff-$(1):
 # Through detailed routing on the release that CI has routed, with the router checks, the early
 # sign-off of its placement and the own checks.
 ci-$(1):
-	$$(MAKE) ci-flow LEVEL=$(1)
+	$$(MAKE) final LEVEL=$(1)
+	$$(MAKE) ci-$(1)-checks
+
+ci-$(1)-checks:
+	$$(MAKE) ci-checks LEVEL=$(1)
 	$$(MAKE) -k $(1)-xcheck $(if $(filter hron_mmu8%,$(1)),hold-census) $(1)-pins LEVEL=$(1)
 endef
 

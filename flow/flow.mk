@@ -52,7 +52,7 @@ $(FLOW_STAMPS)/final: $(FLOW_OUT)/eco.odb flow/setup.tcl $(LEVEL_SETTINGS) $(HOL
 
 # STAGES
 .PHONY: synth floorplan place cts route eco final gds flow check-floorplan check-floorplan-bad early-place picture \
-  signoff-quick scan-shift scan-shift-bad layout-checks layout-checks-bad ci-flow views equivalence FORCE
+  signoff-quick scan-shift scan-shift-bad layout-checks layout-checks-bad ci-flow ci-checks views equivalence FORCE
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
 place: $(FLOW_OUT)/place.odb
@@ -195,6 +195,11 @@ layout-checks-bad: $(FLOW_OUT)/cts.odb
 # Through detailed routing at full size, then the checks, equivalence and the scan shift.
 ci-flow:
 	$(MAKE) final
+	$(MAKE) ci-checks
+
+# The checks of ci-flow on a routed layout: the early sign-off of its placement, the router
+# checks, equivalence, the floorplan targets and the scan flush, each with its bad case.
+ci-checks: $(FLOW_OUT)/final.odb
 	signoff run signoff/$(LEVEL).toml -j $(TOOL_THREADS) --early $(FLOW_OUT)/place.def --out build/signoff/$(LEVEL)-early
 	$(MAKE) layout-checks layout-checks-bad
 	$(MAKE) equivalence

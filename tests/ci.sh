@@ -1,90 +1,107 @@
 #!/usr/bin/env bash
 # Continuous-integration steps; each must pass, and the last line counts them.
+#
+# Each step writes its output to build/ci/NAME.log and prints one line with its verdict and
+# time; the log of every failed step is printed at the end. Once the patched sources are made,
+# three lanes run side by side: the function of every level, the layouts of the eight-thread
+# levels and those of the four-thread levels. In a layout lane the checks of one layout run
+# while the next is laid out; each layout keeps its own pinned thread count, so its result does
+# not depend on what runs beside it. A step that has no verdict at the end failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-names=()
+LOGS=build/ci
+rm -rf "$LOGS"
+mkdir -p "$LOGS/verdicts"
+started=$SECONDS
+steps=()
 
 step() {
   local name=$1
   shift
-  echo "=== $name: $*"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass"
-  else
-    failed=$((failed + 1))
-    names+=("$name")
-    echo "=== $name: FAIL"
-  fi
+  local begun=$SECONDS verdict=pass
+  "$@" > "$LOGS/$name.log" 2>&1 || verdict=FAIL
+  echo "$verdict" > "$LOGS/verdicts/$name"
+  printf '=== %-32s %-4s %5d s, ended at %5d s\n' "$name" "$verdict" $((SECONDS - begun)) $((SECONDS - started))
 }
 
-# FUNCTION: design, bench, coverage and mutants by the sign-off command, for each level
-for level in hron_mmu8 hron_mmu; do
-  step function-$level signoff run signoff/$level.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-$level
+# SOURCES: the patched copies of releases 1.2 to 1.5, made once before the lanes read them
+steps+=(sources)
+step sources make eco-source
+
+# FOUR-STATE RESET CHECK of every level's sources, seen to fail on its bad case first
+xcheck_levels="hron_mmu8 hron_mmu hron_mmu8_eco1 hron_mmu8_eco2 hron_mmu_eco1 hron_mmu8_eco3 hron_mmu_eco2"
+for level in $xcheck_levels; do
+  design=designs/$level.json
+  [ $level = hron_mmu ] && design=design.json
+  steps+=(xcheck-$level)
+  step xcheck-$level env DESIGN_JSON=$design bash tests/xcheck.sh --self-test
 done
 
-# FUNCTION OF THE PATCHED COPIES: lock, design and bench of release 1.3's copy and of the
-# repaired copies of both levels in releases 1.4 and 1.5
-for level in hron_mmu8_eco1 hron_mmu8_eco2 hron_mmu_eco1 hron_mmu8_eco3 hron_mmu_eco2; do
-  step function-$level bash -c "make eco-source && signoff run signoff/$level.toml -j 8 --only lock,design,bench --out build/signoff/ci-function-$level"
-done
-
-# FOUR-STATE RESET CHECK, seen to fail on its bad case first
-step xcheck-hron_mmu8 env DESIGN_JSON=designs/hron_mmu8.json bash tests/xcheck.sh --self-test
-step xcheck-hron_mmu env DESIGN_JSON=design.json bash tests/xcheck.sh --self-test
-step xcheck-hron_mmu8_eco1 env DESIGN_JSON=designs/hron_mmu8_eco1.json bash tests/xcheck.sh --self-test
-step xcheck-hron_mmu8_eco2 env DESIGN_JSON=designs/hron_mmu8_eco2.json bash tests/xcheck.sh --self-test
-step xcheck-hron_mmu_eco1 env DESIGN_JSON=designs/hron_mmu_eco1.json bash tests/xcheck.sh --self-test
-step xcheck-hron_mmu8_eco3 env DESIGN_JSON=designs/hron_mmu8_eco3.json bash tests/xcheck.sh --self-test
-step xcheck-hron_mmu_eco2 env DESIGN_JSON=designs/hron_mmu_eco2.json bash tests/xcheck.sh --self-test
-
-# FLOWS AT FULL SIZE THROUGH DETAILED ROUTING, WITH THEIR CHECKS
-# The layouts that the repair ECOs start from, side by side, each on its own pinned thread
-# count: release 1.0 of hron_mmu and release 1.3 of hron_mmu8.
-flows() {
-  local started=$SECONDS
-  mkdir -p build
-  make ci-layout2 > build/ci_layout2.log 2>&1 &
-  local eight=$!
-  make ci-flow LEVEL=hron_mmu > build/ci_flow_hron_mmu.log 2>&1
-  local four=$?
-  wait $eight
-  local status=$?
-  echo "--- ci-flow hron_mmu"
-  grep -h "^place \|^cts \|^global_route \|^route \|^eco \|^final \|PASS\|FAIL\|as it must" build/ci_flow_hron_mmu.log
-  echo "--- ci-flow hron_mmu8_layout2"
-  grep -h "^place \|^cts \|^global_route \|^route \|^eco \|^final \|^scan_order\|^hold_census\|PASS\|FAIL\|as it must" build/ci_layout2.log
-  echo "flows: $((SECONDS - started)) s"
-  [ $four -eq 0 ] && [ $status -eq 0 ]
-}
-step flows flows
-
-# REPAIRED LEVELS THROUGH DETAILED ROUTING, SIDE BY SIDE, on the plans of the releases that CI
-# has routed, with their checks and the pins compared with the releases': release 1.4, then
-# release 1.5 on release 1.4. Arguments: the eight-thread and the four-thread level.
-repaired() {
-  local started=$SECONDS
-  make ci-$1 > build/ci_$1.log 2>&1 &
-  local eight=$!
-  make ci-$2 > build/ci_$2.log 2>&1
-  local four=$?
-  wait $eight
-  local status=$?
-  for level in "$@"; do
-    echo "--- ci-flow $level"
-    grep -h "^floorplan: \|^place \|^cts \|^global_route \|^route \|^eco \|^final \|^scan_order\|^hold_census\|^pin_table\|PASS\|FAIL\|as it must" build/ci_$level.log
+# FUNCTION: design, bench, coverage and mutants by the sign-off command for both levels, and
+# lock, design and bench of release 1.3's copy and of the repaired copies of releases 1.4 and 1.5
+function_levels="hron_mmu8_eco1 hron_mmu8_eco2 hron_mmu_eco1 hron_mmu8_eco3 hron_mmu_eco2"
+function_lane() {
+  for level in hron_mmu8 hron_mmu; do
+    step function-$level signoff run signoff/$level.toml -j 8 --only lock,design,bench,coverage,mutants \
+      --out build/signoff/ci-function-$level
   done
-  echo "repaired levels: $((SECONDS - started)) s"
-  [ $four -eq 0 ] && [ $status -eq 0 ]
+  for level in $function_levels; do
+    step function-$level signoff run signoff/$level.toml -j 8 --only lock,design,bench \
+      --out build/signoff/ci-function-$level
+  done
 }
-step repaired-1.4 repaired hron_mmu8_eco2 hron_mmu_eco1
-step repaired-1.5 repaired hron_mmu8_eco3 hron_mmu_eco2
+for level in hron_mmu8 hron_mmu $function_levels; do steps+=(function-$level); done
 
-if [ $failed -gt 0 ]; then
-  echo "failed steps: ${names[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+# LAYOUTS AT FULL SIZE THROUGH DETAILED ROUTING, WITH THEIR CHECKS
+# Eight-thread levels: release 1.3's second layout, then the repaired levels of releases 1.4 and
+# 1.5, each compared pin for pin with the one before. Four-thread levels: release 1.0, whose pins
+# the repaired levels of releases 1.4 and 1.5 take, then those two. Arguments: pairs of a level
+# and the make target of its checks.
+layout_lane() {
+  local checks=()
+  while [ $# -gt 0 ]; do
+    local level=$1 target=$2
+    shift 2
+    step layout-$level make final LEVEL=$level
+    step checks-$level make $target &
+    checks+=($!)
+  done
+  wait "${checks[@]}"
+}
+eight="hron_mmu8_layout2 ci-layout2-checks hron_mmu8_eco2 ci-hron_mmu8_eco2-checks hron_mmu8_eco3 ci-hron_mmu8_eco3-checks"
+four="hron_mmu ci-checks hron_mmu_eco1 ci-hron_mmu_eco1-checks hron_mmu_eco2 ci-hron_mmu_eco2-checks"
+for level in hron_mmu8_layout2 hron_mmu8_eco2 hron_mmu8_eco3 hron_mmu hron_mmu_eco1 hron_mmu_eco2; do
+  steps+=(layout-$level checks-$level)
+done
+
+function_lane &
+lanes=($!)
+layout_lane $eight &
+lanes+=($!)
+layout_lane $four
+wait "${lanes[@]}"
+
+# FIGURES: the last timed stage of every layout and its hold-buffer census
+for level in hron_mmu8_layout2 hron_mmu8_eco2 hron_mmu8_eco3 hron_mmu hron_mmu_eco1 hron_mmu_eco2; do
+  line=$(grep -h "^eco wns" "$LOGS/layout-$level.log" | tail -1 | cut -d' ' -f1-15)
+  echo "$level: ${line:-no figures}"
+done
+
+passed=0
+failed=()
+for name in "${steps[@]}"; do
+  if [ "$(cat "$LOGS/verdicts/$name" 2>/dev/null)" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed+=("$name")
+  fi
+done
+for name in "${failed[@]}"; do
+  echo "--- $name: the end of build/ci/$name.log"
+  tail -25 "$LOGS/$name.log" 2>/dev/null || echo "(no log: the step did not run)"
+done
+echo "ci: $((SECONDS - started)) s"
+[ ${#failed[@]} -gt 0 ] && echo "failed steps: ${failed[*]}"
+echo "$passed passed, ${#failed[@]} failed"
+[ ${#failed[@]} -eq 0 ]
