@@ -104,3 +104,4 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 045_ci_release_1_5,ci,,,,,,,,
 046_release_1_5_hron_mmu8_eco3,signoff,71.9,0.0,8.5,0,0,89168,28291,68.4
 046_release_1_5_hron_mmu_eco2,signoff,56.7,0.0,12.3,0,0,76683,24546,68.8
+047_ci_three_lanes,ci,,,,,,,,
