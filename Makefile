@@ -79,6 +79,7 @@ ECO_FROZEN := $(shell find rtl tb model sim constraints -type f | sort)
 CONTROL_PATCHES := eco/01_control_rtl.patch eco/02_control_model.patch eco/03_control_bench.patch eco/04_control_bench.patch
 REPAIR_PATCHES := eco/05_repair_rtl.patch eco/06_repair_bench.patch
 SNOOP_PATCHES := eco/07_snoop_rtl.patch eco/08_snoop_bench.patch
+SNOOP_CHANGE_PATCHES := eco/09_snoop_change_rtl.patch
 
 define source_copy
 $(1)/applied: $(2) $(ECO_FROZEN)
@@ -105,10 +106,12 @@ $(eval $(call source_copy,$(ECO2_SRC),$(CONTROL_PATCHES) $(REPAIR_PATCHES)))
 $(eval $(call source_copy,$(REPAIR4_SRC),$(REPAIR_PATCHES)))
 $(eval $(call source_copy,$(BUILD)/hron_mmu8_eco3/src,$(CONTROL_PATCHES) $(REPAIR_PATCHES) $(SNOOP_PATCHES)))
 $(eval $(call source_copy,$(BUILD)/hron_mmu_eco2/src,$(REPAIR_PATCHES) $(SNOOP_PATCHES)))
+$(eval $(call source_copy,$(BUILD)/hron_mmu8_eco4/src,$(CONTROL_PATCHES) $(REPAIR_PATCHES) $(SNOOP_PATCHES) $(SNOOP_CHANGE_PATCHES)))
+$(eval $(call source_copy,$(BUILD)/hron_mmu_eco3/src,$(REPAIR_PATCHES) $(SNOOP_PATCHES) $(SNOOP_CHANGE_PATCHES)))
 
 .PHONY: eco-source
 eco-source: $(ECO_SRC)/applied $(ECO2_SRC)/applied $(REPAIR4_SRC)/applied $(BUILD)/hron_mmu8_eco3/src/applied \
-  $(BUILD)/hron_mmu_eco2/src/applied
+  $(BUILD)/hron_mmu_eco2/src/applied $(BUILD)/hron_mmu8_eco4/src/applied $(BUILD)/hron_mmu_eco3/src/applied
 
 # The ECO stage on the routed release database: the registers whose next state changed are
 # found by comparing the two synthesized netlists, and their cones are copied into a copy of
@@ -319,6 +322,12 @@ $(eval $(call eco_attempt,hron_mmu_eco2,hron_mmu_eco1,eco2))
 
 $(eval $(call repaired_level,hron_mmu8_eco3,hron_mmu8_eco2,chain))
 $(eval $(call repaired_level,hron_mmu_eco2,hron_mmu_eco1,chain))
+
+# SNOOP REPAIR OF THE TABLE CHANGE
+$(eval $(call eco_attempt,hron_mmu8_eco4,hron_mmu8_eco3,eco4))
+$(eval $(call eco_attempt,hron_mmu_eco3,hron_mmu_eco2,eco3))
+$(eval $(call repaired_level,hron_mmu8_eco4,hron_mmu8_eco3,chain))
+$(eval $(call repaired_level,hron_mmu_eco3,hron_mmu_eco2,chain))
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 DESIGN_JSON := $(if $(filter hron_mmu,$(LEVEL)),design.json,designs/$(LEVEL).json)
 # The level whose outline, macros and pins a layout takes (plan_level in its flow settings).
-PLAN_LEVEL := $(if $(filter hron_mmu8_layout2 hron_mmu8_eco2 hron_mmu8_eco3,$(LEVEL)),hron_mmu8,$(if $(filter hron_mmu_eco1 hron_mmu_eco2,$(LEVEL)),hron_mmu,$(LEVEL)))
+PLAN_LEVEL := $(if $(filter hron_mmu8_layout2 hron_mmu8_eco2 hron_mmu8_eco3 hron_mmu8_eco4,$(LEVEL)),hron_mmu8,$(if $(filter hron_mmu_eco1 hron_mmu_eco2 hron_mmu_eco3,$(LEVEL)),hron_mmu,$(LEVEL)))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(DESIGN_JSON)")).get("defines") or {}).items()))')
 export DESIGN_JSON
@@ -24,7 +24,7 @@ endif
 # settings count among the inputs of every layout stage, its hold margins from the tree on.
 LEVEL_SETTINGS := $(wildcard flow/settings/$(LEVEL).tcl)
 # The routed DEF whose pins a level takes (pins_from in its settings).
-PIN_SOURCE := $(if $(filter hron_mmu_eco1 hron_mmu_eco2,$(LEVEL)),build/hron_mmu/final.def)
+PIN_SOURCE := $(if $(filter hron_mmu_eco1 hron_mmu_eco2 hron_mmu_eco3,$(LEVEL)),build/hron_mmu/final.def)
 HOLD_SETTINGS := $(wildcard flow/settings/$(LEVEL)_hold.tcl)
 define content_stamp
 	@mkdir -p $(@D)
@@ -129,7 +129,7 @@ signoff-quick: $(FLOW_OUT)/final.gds
 # The hold buffers of the final netlist by class, and the scan links that carry them. The second
 # layout is held to its own targets. The census must fail on a corrupted copy of the netlist, on
 # one without hold buffers and on a missed limit, each with its own message.
-HOLD_LIMITS = $(if $(filter hron_mmu8_layout2 hron_mmu8_eco2 hron_mmu8_eco3,$(LEVEL)),--max-total 3500 --max-scan 1000)
+HOLD_LIMITS = $(if $(filter hron_mmu8_layout2 hron_mmu8_eco2 hron_mmu8_eco3 hron_mmu8_eco4,$(LEVEL)),--max-total 3500 --max-scan 1000)
 HOLD_CENSUS = python3 scripts/hold_census.py --lef "$(PLATFORM_LEFS)"
 HOLD_CENSUS_BAD := "unparsed statement at line .*: supply1 VDD" "port rc_ready has no input or output declaration" \
   "the clock of .* does not lead back to clk or hclk" "hold buffer .* cannot be traced back: nothing drives census_open" \
