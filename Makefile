@@ -40,10 +40,10 @@ early: $(FLOW_OUT)/placed.def
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL)-function
 
-# The whole sign-off of a clean rebuild of the levels in use, those of release 1.5. The layouts
+# The whole sign-off of a clean rebuild of the levels in use, those of release 1.6. The layouts
 # they rest on are built two at a time, each on its own pinned thread count: releases 1.0 and 1.3,
-# then release 1.4, then release 1.5, whose two levels are signed off one after the other, with
-# the checks that the command does not make. The own scripts run even when the command fails, and
+# then releases 1.4, 1.5 and 1.6, whose two levels are signed off one after the other, with the
+# checks that the command does not make. The own scripts run even when the command fails, and
 # the target fails if any did. make signoff-LEVEL signs off any other level once it is built.
 .PHONY: signoff-level
 signoff:
@@ -58,8 +58,11 @@ signoff:
 	$(MAKE) gds LEVEL=hron_mmu8_eco3 > $(BUILD)/layout_hron_mmu8_eco3.log 2>&1 & eco3=$$!; \
 	$(MAKE) gds LEVEL=hron_mmu_eco2 > $(BUILD)/layout_hron_mmu_eco2.log 2>&1 || { status=1; tail -20 $(BUILD)/layout_hron_mmu_eco2.log; }; \
 	wait $$eco3 || { status=1; tail -20 $(BUILD)/layout_hron_mmu8_eco3.log; }; \
-	$(MAKE) signoff-hron_mmu8_eco3 || status=1; \
-	$(MAKE) signoff-hron_mmu_eco2 || status=1; \
+	$(MAKE) gds LEVEL=hron_mmu8_eco4 > $(BUILD)/layout_hron_mmu8_eco4.log 2>&1 & eco4=$$!; \
+	$(MAKE) gds LEVEL=hron_mmu_eco3 > $(BUILD)/layout_hron_mmu_eco3.log 2>&1 || { status=1; tail -20 $(BUILD)/layout_hron_mmu_eco3.log; }; \
+	wait $$eco4 || { status=1; tail -20 $(BUILD)/layout_hron_mmu8_eco4.log; }; \
+	$(MAKE) signoff-hron_mmu8_eco4 || status=1; \
+	$(MAKE) signoff-hron_mmu_eco3 || status=1; \
 	exit $$status
 
 # The eight-thread level is signed off on six jobs, to stay within the machine's memory.
@@ -324,6 +327,10 @@ $(eval $(call repaired_level,hron_mmu8_eco3,hron_mmu8_eco2,chain))
 $(eval $(call repaired_level,hron_mmu_eco2,hron_mmu_eco1,chain))
 
 # SNOOP REPAIR OF THE TABLE CHANGE
+# The same ECO stage on release 1.5's routed databases missed setup by 1,354 ps on
+# hron_mmu8_eco4 and stopped at the scan chains on hron_mmu_eco3 (record 048), so both levels of
+# release 1.6 are laid out anew as well, and these two ECO targets stay outside make signoff and
+# CI.
 $(eval $(call eco_attempt,hron_mmu8_eco4,hron_mmu8_eco3,eco4))
 $(eval $(call eco_attempt,hron_mmu_eco3,hron_mmu_eco2,eco3))
 $(eval $(call repaired_level,hron_mmu8_eco4,hron_mmu8_eco3,chain))

@@ -105,3 +105,6 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 046_release_1_5_hron_mmu8_eco3,signoff,71.9,0.0,8.5,0,0,89168,28291,68.4
 046_release_1_5_hron_mmu_eco2,signoff,56.7,0.0,12.3,0,0,76683,24546,68.8
 047_ci_three_lanes,ci,,,,,,,,
+048_eco_hron_mmu8_eco4,eco,-1354.3,-298825.3,5.7,,,90194,28394,68.6
+048_layout_hron_mmu8_eco4,final,21.7,0.0,8.0,0,0,90215,28232,68.2
+048_layout_hron_mmu_eco3,final,17.6,0.0,12.7,0,0,75043,24420,68.5

@@ -25,12 +25,13 @@ step() {
   printf '=== %-32s %-4s %5d s, ended at %5d s\n' "$name" "$verdict" $((SECONDS - begun)) $((SECONDS - started))
 }
 
-# SOURCES: the patched copies of releases 1.2 to 1.5, made once before the lanes read them
+# SOURCES: the patched copies of releases 1.2 to 1.6, made once before the lanes read them
 steps+=(sources)
 step sources make eco-source
 
 # FOUR-STATE RESET CHECK of every level's sources, seen to fail on its bad case first
-xcheck_levels="hron_mmu8 hron_mmu hron_mmu8_eco1 hron_mmu8_eco2 hron_mmu_eco1 hron_mmu8_eco3 hron_mmu_eco2"
+xcheck_levels="hron_mmu8 hron_mmu hron_mmu8_eco1 hron_mmu8_eco2 hron_mmu_eco1 hron_mmu8_eco3 hron_mmu_eco2 hron_mmu8_eco4
+  hron_mmu_eco3"
 for level in $xcheck_levels; do
   design=designs/$level.json
   [ $level = hron_mmu ] && design=design.json
@@ -39,8 +40,8 @@ for level in $xcheck_levels; do
 done
 
 # FUNCTION: design, bench, coverage and mutants by the sign-off command for both levels, and
-# lock, design and bench of release 1.3's copy and of the repaired copies of releases 1.4 and 1.5
-function_levels="hron_mmu8_eco1 hron_mmu8_eco2 hron_mmu_eco1 hron_mmu8_eco3 hron_mmu_eco2"
+# lock, design and bench of release 1.3's copy and of the repaired copies of releases 1.4 to 1.6
+function_levels="hron_mmu8_eco1 hron_mmu8_eco2 hron_mmu_eco1 hron_mmu8_eco3 hron_mmu_eco2 hron_mmu8_eco4 hron_mmu_eco3"
 function_lane() {
   for level in hron_mmu8 hron_mmu; do
     step function-$level signoff run signoff/$level.toml -j 8 --only lock,design,bench,coverage,mutants \
@@ -54,9 +55,9 @@ function_lane() {
 for level in hron_mmu8 hron_mmu $function_levels; do steps+=(function-$level); done
 
 # LAYOUTS AT FULL SIZE THROUGH DETAILED ROUTING, WITH THEIR CHECKS
-# Eight-thread levels: release 1.3's second layout, then the repaired levels of releases 1.4 and
-# 1.5, each compared pin for pin with the one before. Four-thread levels: release 1.0, whose pins
-# the repaired levels of releases 1.4 and 1.5 take, then those two. Arguments: pairs of a level
+# Eight-thread levels: release 1.3's second layout, then the repaired levels of releases 1.4 to
+# 1.6, each compared pin for pin with the one before. Four-thread levels: release 1.0, whose pins
+# the repaired levels of releases 1.4 to 1.6 take, then those three. Arguments: pairs of a level
 # and the make target of its checks.
 layout_lane() {
   local checks=()
@@ -69,9 +70,12 @@ layout_lane() {
   done
   wait "${checks[@]}"
 }
-eight="hron_mmu8_layout2 ci-layout2-checks hron_mmu8_eco2 ci-hron_mmu8_eco2-checks hron_mmu8_eco3 ci-hron_mmu8_eco3-checks"
-four="hron_mmu ci-checks hron_mmu_eco1 ci-hron_mmu_eco1-checks hron_mmu_eco2 ci-hron_mmu_eco2-checks"
-for level in hron_mmu8_layout2 hron_mmu8_eco2 hron_mmu8_eco3 hron_mmu hron_mmu_eco1 hron_mmu_eco2; do
+eight="hron_mmu8_layout2 ci-layout2-checks hron_mmu8_eco2 ci-hron_mmu8_eco2-checks hron_mmu8_eco3 ci-hron_mmu8_eco3-checks
+  hron_mmu8_eco4 ci-hron_mmu8_eco4-checks"
+four="hron_mmu ci-checks hron_mmu_eco1 ci-hron_mmu_eco1-checks hron_mmu_eco2 ci-hron_mmu_eco2-checks hron_mmu_eco3
+  ci-hron_mmu_eco3-checks"
+layout_levels="hron_mmu8_layout2 hron_mmu8_eco2 hron_mmu8_eco3 hron_mmu8_eco4 hron_mmu hron_mmu_eco1 hron_mmu_eco2 hron_mmu_eco3"
+for level in $layout_levels; do
   steps+=(layout-$level checks-$level)
 done
 
@@ -83,7 +87,7 @@ layout_lane $four
 wait "${lanes[@]}"
 
 # FIGURES: the last timed stage of every layout and its hold-buffer census
-for level in hron_mmu8_layout2 hron_mmu8_eco2 hron_mmu8_eco3 hron_mmu hron_mmu_eco1 hron_mmu_eco2; do
+for level in $layout_levels; do
   line=$(grep -h "^eco wns" "$LOGS/layout-$level.log" | tail -1 | cut -d' ' -f1-15)
   echo "$level: ${line:-no figures}"
 done
