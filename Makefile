@@ -82,7 +82,7 @@ ECO_FROZEN := $(shell find rtl tb model sim constraints -type f | sort)
 CONTROL_PATCHES := eco/01_control_rtl.patch eco/02_control_model.patch eco/03_control_bench.patch eco/04_control_bench.patch
 REPAIR_PATCHES := eco/05_repair_rtl.patch eco/06_repair_bench.patch
 SNOOP_PATCHES := eco/07_snoop_rtl.patch eco/08_snoop_bench.patch
-SNOOP_CHANGE_PATCHES := eco/09_snoop_change_rtl.patch
+SNOOP_CHANGE_PATCHES := eco/09_snoop_change_rtl.patch eco/10_snoop_change_bench.patch
 
 define source_copy
 $(1)/applied: $(2) $(ECO_FROZEN)

@@ -659,3 +659,65 @@ waits. The bench tests of the repair were written from the specification by anot
      - low
      - Listed; the models stand for the rules inside one table.
      - none
+
+Table change snoop repair review
+--------------------------------
+
+Release 1.6 (``eco/09_snoop_change_rtl.patch``) mends a fault that release 1.5 still carries
+at both levels. The bench test below was written from the interface specification by an
+author who did not write the repair. It fails on release 1.5 and passes after the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S6
+     - A store request hits under table A while TABLE_BASE_LO moves the table to B. A snoop
+       of the PTEG line of A arrives in the cycle in which the new base lands. With no
+       store open yet, it lies outside table B and is credited at once, but the request's C
+       store to that line is queued one cycle later and acknowledged about ten cycles after
+       the credit. Software that took the credit as the end of its clear then reads C as
+       clear, or the store sets C in the new contents. Replays of reloads that use the old
+       table in the eight cycles after the change have the same fault.
+     - high
+     - A flop set by ``table_changed`` holds while the sweep that follows is asked for or
+       runs. In that time every snoop that is not own takes an entry and no probe starts,
+       so each probe takes its store mask after the last store of the old table is queued.
+       The lookup pipeline asserts that an old-table store is queued only in that time.
+     - ``snoop_as_table_changes`` in ``+test=cases`` at both levels; fault
+       ``snoop_change_undone``
+   * - S7
+     - Every snoop that is not own and arrives between a table change and the end of its
+       sweep now waits for the sweep, also one outside the table with no store open, about
+       260 cycles against 2 before. With 8 credits the snoop port stops after eight such
+       snoops until the sweep ends.
+     - low
+     - Kept, since a table change is rare and already stops fills for the sweep. The
+       interface states the latencies (Snoops).
+     - ``snoop_as_table_changes`` waits up to 300 cycles for each credit
+   * - S8
+     - The bench does not fail when snoops are probed during the table change
+       (``tests/faults/snoop_change_probe_early.patch``: the cases run passes with it at four
+       threads). That half of the repair matters only when the sweep is held back by a fill
+       or a walk's clear, or when the new table overlaps the old one, and the case covers
+       neither.
+     - medium
+     - Listed as a weakness of the tests. The reasoning of S6 stands for that half, and the
+       fault is not a fault of the sign-off configurations, since it would not be caught.
+     - none
+   * - S9
+     - ``snoop_as_table_changes`` fails on release 1.5 in only 3 to 5 of its 308
+       combinations (seeds 1 to 7), all with the snoop 5 cycles after a store accepted 1 or
+       2 cycles from the register write. The landing of the copy cannot be seen at the ports,
+       so a change of a few cycles in the copy's latency could move the window out of the
+       sweep without any guard of the case failing. The bench's ``cycles_between`` rounds a
+       distance of n cycles to n or n + 1, so the case measures its offsets by its own count.
+     - low
+     - Listed as weaknesses of the tests.
+     - the case's guards: at least 25% of combinations meet the store (231 of 308 after
+       the repair), and some store is translated by table B (72 of 308)

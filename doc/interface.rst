@@ -460,8 +460,9 @@ Snoop of a PTEG and a fill of it            As above, at every offset between th
                                             and the fill.
 Snoop and an R/C store of the same PTEG     The store is still sent. Unless the snoop is
                                             own, the credit returns only after every R/C
-                                            store to that PTEG that was queued or sent
-                                            before it is acknowledged.
+                                            store to that PTEG is acknowledged that was
+                                            queued or sent before it, or sent by a request
+                                            that was in the pipeline when it arrived.
 Reload and an R/C store of its PTEG         The reload's L2 read is not sent while an R/C
                                             store to the same PTEG is queued or
                                             unacknowledged.
@@ -481,15 +482,18 @@ Snoops
 
 A snoop with ``snp_own`` set is credited with no effect. A snoop whose line
 lies outside the table (below the base or at or above base + 2^(18+n) bytes)
-removes nothing, and is credited once every R/C store to its line that was
-queued or sent before it has been acknowledged. This holds for a line of an
-earlier table too, because a translation of that table still sends its stores
-there. Any other snoop removes every TLB entry that was loaded from that PTEG and stops
-any reload of it from installing the contents it read before the snoop; such a
-reload reads the PTEG again before it answers. Its credit is returned when
+removes nothing, and is credited once every R/C store to its line has been
+acknowledged that was queued or sent before it, or sent by a request that was
+in the pipeline when it arrived. This holds for a line of an earlier table
+too, because a translation of that table still sends its stores there, also
+after the new base or size has reached the ``clk`` side. Any other snoop
+removes every TLB entry that was loaded from that PTEG and stops any reload of
+it from installing the contents it read before the snoop; such a reload reads
+the PTEG again before it answers. Its credit is returned when
 that is done, when the requests that were in the pipeline at the last removal
 have passed the point at which they could still use the entry, and when every
-R/C store to that PTEG queued or sent before the snoop is acknowledged.
+R/C store to that PTEG is acknowledged that was queued or sent before the
+snoop, or sent by a request that was in the pipeline when it arrived.
 
 Guarantee: a request accepted at or after the edge that follows the edge at
 which the credit pulse is sampled high never returns a translation that the
@@ -499,9 +503,21 @@ A snoop that finds no entry for its PTEG in the snoop filter returns its
 credit within 8 cycles, so the unit takes one snoop per cycle with the 8
 credits while no snoop needs a walk and no R/C store to its PTEG is open.
 A snoop outside the table is credited within 2 cycles while no R/C store is
-open, and otherwise as a snoop that finds no entry. Both wait for the
-256-cycle clearing of the filter that follows a table change or TLB
-invalidate all.
+open and no table change is under way, and otherwise as a snoop that finds no
+entry.
+
+A table change is under way from the cycle in which a new base or size
+reaches the ``clk`` side until the 256-cycle clearing of the filter that
+follows it has ended. No snoop is probed in that time. Every snoop that is
+not own and arrives then, inside the table or outside it, and every snoop
+still waiting for its probe when the change lands, waits for the end of the
+clearing. The filter is empty then, so such a snoop walks nothing. The
+waiting snoops are probed one a cycle from the end of the clearing, and each
+is credited within 8 cycles of its probe once the R/C stores to its line are
+acknowledged. A snoop that needs a probe while the clearing after TLB
+invalidate all or after the memory test runs also waits for its end. A snoop
+outside the table with no R/C store open is not held by that clearing.
+
 A snoop whose filter vector has k bits set needs a walk, which reads the group
 tags of the four TLB sets of each set bit, one set a cycle. Walks run one at a
 time, and a fill's access to the group-tag macro goes ahead of a walk's read.

@@ -143,8 +143,9 @@ model note). Their effect at the ports is in the interface note.
 - A snoop's credit returns when its walk is done, when the lookups that were in
   the pipeline at its last clear have passed cycle 6, and when every R/C store
   to its PTEG that was queued or sent is acknowledged. A snoop outside the
-  table walks nothing, but while any R/C store is open it takes an entry and
-  its probe finds the stores to its line, which may belong to an earlier table. R/C stores are never
+  table walks nothing, but while any R/C store is open or a table change is
+  under way it takes an entry and its probe finds the stores to its line,
+  which may belong to an earlier table. R/C stores are never
   cancelled: each writes only the byte of R or of C, so it cannot overwrite a
   rewritten PTE, and a change bit that the core has relied on always reaches
   memory.
@@ -154,6 +155,10 @@ model note). Their effect at the ports is in the interface note.
   table base or size clear the filter with a 256-cycle sweep. No fill slot is
   granted during the sweep, probes wait, and engines in flight are marked
   stale.
+- After a change of table base or size, lookups and replays of the old table
+  queue R/C stores in the cycle of the change and the eight after it, and the
+  sweep loses their filter bits. No snoop is probed from the change until its sweep has ended, so the
+  probe of every snoop that arrived in that time finds those stores.
 
 Clocks, resets and modes
 ------------------------
@@ -528,6 +533,15 @@ The probe reads the filter word at the line's index bits, which takes a probe sl
 changes nothing. Such a probe starts no walk, so it does not hold back the probe of a snoop
 that needs one. The repair adds eight flops without reset and one gate on the filter's read
 path.
+
+The repair of release 1.6 (``eco/09_snoop_change_rtl.patch``) applies on top of that.
+``hron_mmu8_eco4`` and ``hron_mmu_eco3`` are laid out anew with the settings of release 1.5,
+and ``[frozen]`` holds the ports, pins, pin order, outline and M8 and M9 supply wiring against
+it. A flop set by ``table_changed`` stays set while the sweep that follows is asked for or
+runs. From ``table_changed`` to the cycle after the sweep, every snoop that is not own takes
+an entry, also one outside the table with no store open, and no probe starts. The store mask
+of each such snoop is therefore taken after the last store of the old table is queued. The
+repair adds one flop and three gates.
 
 Eight-thread level
 ------------------
