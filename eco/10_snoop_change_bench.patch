@@ -1,17 +1,48 @@
 --- a/tb/hron_mmu_window_cases.svh
 +++ b/tb/hron_mmu_window_cases.svh
-@@ -19,6 +19,7 @@
+@@ -19,6 +19,8 @@
        "snoop_after_primary_miss":     snoop_after_primary_miss();
        "outside_snoop_store_held":     outside_snoop_store_held();
        "outside_snoop_ack_held":       outside_snoop_ack_held();
 +      "snoop_as_table_changes":       snoop_as_table_changes();
++      "outside_snoop_after_clearing": outside_snoop_after_clearing();
        "bist_start_after_hclk_reset":  bist_start_after_hclk_reset();
        "bist_start_under_clk_reset":   bist_start_under_clk_reset();
        default: fail($sformatf("unknown case %s", selected_case()));
-@@ -640,3 +641,172 @@
+@@ -469,7 +471,7 @@
+                      what, line[55:7], latency, LONE_CREDIT_CYCLES));
+   endtask
+ 
+-  task automatic outside_snoop_at_open_store(string name, int segment, bit held_by_ready);
++  task automatic outside_snoop_at_open_store(string name, int segment, bit held_by_ready, bit after_clearing = 0);
+     table_config_t old_table;
+     table_config_t new_table = table_at(TABLE_B_BASE);
+     int page;
+@@ -534,6 +536,7 @@
+     // Table B in use
+     start_table_write(new_table.base);
+     finish_table_write(new_table);
++    if (after_clearing) wait_clearing();
+ 
+     // Table B translation filled without R, then V cleared in table A
+     filled = $realtime;
+@@ -640,3 +643,185 @@
      load_segment(segment);
      outside_snoop_at_open_store(name, segment, 0);
    endtask
++
++  // The same with the snoop sent after the clearing that follows the table change, while the
++  // store of table A is still held open, once by rc_ready low and once by its acknowledgement.
++  task automatic outside_snoop_after_clearing();
++    string name = "outside_snoop_after_clearing";
++    int segment;
++    note($sformatf("test %s", name));
++    watchdog_cycles = cycle + 40000;
++    segment = add_segment(0, 23, 0, 0, 0, 0);
++    load_segment(segment);
++    outside_snoop_at_open_store({name, ", store held by rc_ready low"}, segment, 1, 1);
++    outside_snoop_at_open_store({name, ", acknowledgement held"}, segment, 0, 1);
++  endtask
 +
 +  // SNOOP OF THE OLD TABLE AS THE NEW BASE LANDS
 +  // A store hits under table A while TABLE_BASE_LO moves the table to B, and V of its PTE in
@@ -183,9 +214,10 @@
 +  endtask
 --- a/tb/hron_mmu_directed.svh
 +++ b/tb/hron_mmu_directed.svh
-@@ -2156,4 +2156,5 @@
+@@ -2156,4 +2156,6 @@
      snoop_after_primary_miss();
      outside_snoop_store_held();
      outside_snoop_ack_held();
 +    snoop_as_table_changes();
++    outside_snoop_after_clearing();
    endtask
