@@ -690,7 +690,9 @@ author who did not write the repair. It fails on release 1.5 and passes after th
        so each probe takes its store mask after the last store of the old table is queued.
        The lookup pipeline asserts that an old-table store is queued only in that time.
      - ``snoop_as_table_changes`` in ``+test=cases`` at both levels; fault
-       ``snoop_change_undone``
+       ``snoop_change_undone``. The snoops of the cases of P1 now arrive during the
+       clearing, so ``outside_snoop_after_clearing`` repeats them after it and catches the
+       fault ``snoop_outside_open_undone``
    * - S7
      - Every snoop that is not own and arrives between a table change and the end of its
        sweep now waits for the sweep, also one outside the table with no store open, about
