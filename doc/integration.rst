@@ -545,6 +545,52 @@ Parent's share of the drop, VDD and VSS   1.65% and 1.42%        1.52% and 1.45%
 ``build/LEVEL/views``, with the cell named ``hron_mmu`` as before. Both were read back with no
 fault at every corner (record 044).
 
+Release 1.6: snoop repair of the table change
+---------------------------------------------
+
+Release 1.6 repairs a fault that release 1.5 still carries (Hron-MMU design review, row S6).
+A request that hit under the old table as a new table base landed sent its C store to the old
+table's PTEG after the credit of a snoop of that line, which arrived outside the new table
+with no store yet open. A snoop that is not own is now credited only after every R/C store to
+its line is acknowledged that was queued or sent before it, or sent by a request that was in
+the pipeline when it arrived. From a table change to the end of the filter clearing that
+follows it, every such snoop waits for the clearing, about 260 cycles, so a sender with 8
+credits can stop for that long (Hron-MMU interface, Snoops). Nothing else changes at the
+ports.
+
+=====================  ===========================  ==================================
+Release 1.6 level      Replaces for integration     Plan
+=====================  ===========================  ==================================
+``hron_mmu_eco3``      ``hron_mmu_eco2``            release 1.5's outline, macros and
+                                                    pins, CONTROL unmapped
+``hron_mmu8_eco4``     ``hron_mmu8_eco3``           release 1.5's outline, macros, pin
+                                                    plan and chain order, CONTROL at
+                                                    0x01C
+=====================  ===========================  ==================================
+
+Each level is a new layout, so ports, pins, pin order, outline, M8 and M9 supply pins and
+bump plan are release 1.5's (``[frozen]``, and ``make hron_mmu_eco3-pins`` and ``make
+hron_mmu8_eco4-pins``, which find all 924 pins equal shape for shape), while placement, clock
+tree, hold buffers and scan order are new. The tester takes the flop order from the scan
+description of the release 1.6 views: ``hron_mmu_eco3`` has 16 chains of 1,019 or 1,020
+flops, ``hron_mmu8_eco4`` 16 of 1,383 flops in tree order, with the ``hclk`` part
+at the head of chain 13. A parent timed with earlier views must be timed again.
+
+========================================  =====================  =====================
+Figure (record 049)                       ``hron_mmu_eco3``      ``hron_mmu8_eco4``
+========================================  =====================  =====================
+Setup at SS, func and bist                +36.1 ps               +29.5 ps
+Hold at FF, every mode                    +12.1 ps               +8.0 ps
+Port skew                                 7.2 ps                 12.3 ps
+Power on the workload, TT                 122.9 mW               154.2 mW
+Worst static drop, VDD and VSS            1.36% and 1.58%        2.73% and 1.55%
+``clk`` clock tree arrival at SS          259.2 ps               276.0 ps
+========================================  =====================  =====================
+
+``make views LEVEL=hron_mmu8_eco4`` and ``make views LEVEL=hron_mmu_eco3`` write the views into
+``build/LEVEL/views``, with the cell named ``hron_mmu`` as before. Both were read back with no
+fault at every corner (record 049).
+
 What these notes rest on
 ------------------------
 

@@ -108,3 +108,5 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct
 048_eco_hron_mmu8_eco4,eco,-1354.3,-298825.3,5.7,,,90194,28394,68.6
 048_layout_hron_mmu8_eco4,final,21.7,0.0,8.0,0,0,90215,28232,68.2
 048_layout_hron_mmu_eco3,final,17.6,0.0,12.7,0,0,75043,24420,68.5
+049_signoff_hron_mmu8_eco4,signoff,29.5,0.0,8.0,0,0,90182,28232,68.7
+049_signoff_hron_mmu_eco3,signoff,36.1,0.0,12.1,0,0,75018,24420,68.5

@@ -98,6 +98,27 @@ hron_mmu8_eco3,setup_slack_ns,0.071909
 hron_mmu8_eco3,synth_cells,78195
 hron_mmu8_eco3,timed_endpoints,140356
 hron_mmu8_eco3,wire_length_um,876883
+hron_mmu8_eco4,bench_bist_cycles,5141
+hron_mmu8_eco4,bench_cycles,5755
+hron_mmu8_eco4,bench_hit_latency_cycles,7
+hron_mmu8_eco4,bench_inhibit_hit_latency_cycles,7
+hron_mmu8_eco4,bench_inhibit_lookup_rate_pct,100
+hron_mmu8_eco4,bench_inhibit_snoop_rate_pct,100
+hron_mmu8_eco4,bench_lookup_rate_pct,100
+hron_mmu8_eco4,bench_snoop_rate_pct,100
+hron_mmu8_eco4,cell_area_um2,15204.3
+hron_mmu8_eco4,core_area_um2,41380.3
+hron_mmu8_eco4,die_area_um2,42287.9
+hron_mmu8_eco4,excepted_endpoints,400
+hron_mmu8_eco4,exceptions,16
+hron_mmu8_eco4,hold_slack_ns,0.008023
+hron_mmu8_eco4,max_delays_ns,12.083
+hron_mmu8_eco4,period_ns,0.833
+hron_mmu8_eco4,power_mw,154.211
+hron_mmu8_eco4,setup_slack_ns,0.029464
+hron_mmu8_eco4,synth_cells,79346
+hron_mmu8_eco4,timed_endpoints,140362
+hron_mmu8_eco4,wire_length_um,895000
 hron_mmu8_layout2,bench_bist_cycles,5141
 hron_mmu8_layout2,bench_cycles,5755
 hron_mmu8_layout2,bench_hit_latency_cycles,7
@@ -155,3 +176,21 @@ hron_mmu_eco2,setup_slack_ns,0.056743
 hron_mmu_eco2,synth_cells,64173
 hron_mmu_eco2,timed_endpoints,103942
 hron_mmu_eco2,wire_length_um,624068
+hron_mmu_eco3,bench_bist_cycles,5141
+hron_mmu_eco3,bench_cycles,4396
+hron_mmu_eco3,bench_hit_latency_cycles,7
+hron_mmu_eco3,bench_lookup_rate_pct,100
+hron_mmu_eco3,bench_snoop_rate_pct,100
+hron_mmu_eco3,cell_area_um2,11936.7
+hron_mmu_eco3,core_area_um2,35653.4
+hron_mmu_eco3,die_area_um2,36496.4
+hron_mmu_eco3,excepted_endpoints,364
+hron_mmu_eco3,exceptions,16
+hron_mmu_eco3,hold_slack_ns,0.012067
+hron_mmu_eco3,max_delays_ns,12.083
+hron_mmu_eco3,period_ns,0.833
+hron_mmu_eco3,power_mw,122.949
+hron_mmu_eco3,setup_slack_ns,0.036067
+hron_mmu_eco3,synth_cells,62323
+hron_mmu_eco3,timed_endpoints,103948
+hron_mmu_eco3,wire_length_um,606856
