@@ -1,5 +1,5 @@
 Run 048: the table change repair as an ECO on release 1.5, then laid out anew
-============================================================================
+=============================================================================
 
 The repair of the table change (``eco/09_snoop_change_rtl.patch``) was first made as an ECO
 on the routed databases of release 1.5, built by make in the project's build folder:
